@@ -1,0 +1,477 @@
+Shortwing-TICAL specification
+=============================
+
+Shortwing-TICAL estimates the gain, sample-time skew and bandwidth mismatch of
+a two-way interleaved converter from the image that the mismatch puts into the
+spectrum. It is one flat hard macro, ``tical``, on ASAP7. The core clock ``clk``
+runs at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. The management fabric clock
+``fab_clk`` runs at 250 MHz and is asynchronous to ``clk``.
+
+A frame of 512 samples is captured from the converter bus, windowed and
+transformed by a streaming real FFT, and stored as a spectrum. The spectrum is
+read back as mirror pairs (bin k with bin 256 - k). The cross product and both
+powers of every pair are added into accumulators over a window of 16 to 128
+frames. At the end of a window a regression unit fits the image against bin
+frequency and posts gain, skew and bandwidth estimates on the coefficient port
+and as a status packet.
+
+Ports, registers and packets are specified in the interface specification. This
+document gives the units, the arithmetic, the schedule, clocking and resets, and
+the floorplan.
+
+Units
+-----
+
+=============== ================= ==================================================
+unit            module            contents
+=============== ================= ==================================================
+capture         ``tical_capture`` frame assembly, two capture banks, sample-pair read
+FFT             ``tical_fft``     Hann window, 256-point radix-2^2 SDF, pair LIFO,
+                                  real split, twiddle and window table
+spectrum buffer ``tical_specbuf`` two spectrum banks, pair-word write, pair reader
+accumulator     ``tical_xspec``   cross product and powers, 27-bit accumulation
+regression      ``tical_regress`` moment sums, solve, result posting
+packets         ``tical_packet``  packet decode, registers, status packets,
+                                  clock crossings
+=============== ================= ==================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only
+through the wrappers ``tical_ram_capture``, ``tical_ram_delay``,
+``tical_ram_spectrum``, ``tical_ram_acc``, ``tical_clock_gate``, ``tical_sync``
+and ``tical_reset_sync``.
+
+The parameter ``FFT_WIDTH`` gives the real samples that the FFT takes each
+cycle. The design is built at ``FFT_WIDTH = 2``, one frame every 256 cycles.
+The sizing decision for widths 1 and 4 is recorded in the run records. Other
+values stop elaboration.
+
+Number formats
+--------------
+
+All rounding is round half to even, written ``rhe(v, s)``: the integer ``v``
+divided by ``2^s`` and rounded to the nearest integer, ties to the even one.
+``rhe(v, 0) = v``. ``satN(v)`` clamps ``v`` to the N-bit two's complement range
+``[-2^(N-1), 2^(N-1) - 1]``. Every point that rounds to 16 bits also saturates,
+and every saturation event of a valid frame sets that frame's saturation tag.
+
+================================ ======== ===================================
+quantity                         bits     format
+================================ ======== ===================================
+input sample                     12       two's complement integer
+windowed sample, FFT data, bins  16       two's complement integer (each part)
+twiddle and cosine table         14       two's complement, 12 fraction bits
+window coefficient               14       unsigned, 13 fraction bits
+product                          20       two's complement integer
+accumulator                      27       two's complement, saturating
+result                           24       two's complement, 23 fraction bits
+================================ ======== ===================================
+
+Cosine table and twiddles
+-------------------------
+
+One octant is stored. For ``i = 0 .. 64`` the table holds
+``C(i) = rhe_real(cos(2 pi i / 512) * 4096)`` and
+``S(i) = rhe_real(sin(2 pi i / 512) * 4096)``, rounded half to even from the
+exact value. The generator evaluates sine and cosine by the nested polynomials
+of The Standard Map Machine, Appendix C, equations C.1 and C.2, in double
+precision, which agree with the library functions far below the rounding step.
+``C(0) = 4096`` exactly, so a multiply by ``W^0`` returns its input.
+
+An angle index ``n`` in ``0 .. 511`` stands for ``theta = 2 pi n / 512``. Its
+octant is ``o = n >> 6`` and its offset ``r = n & 63``. The octant rules of The
+Standard Map Machine, Appendix C (Table C.1) fold it onto the table:
+
+===== ================ ================
+o     cos(theta)       sin(theta)
+===== ================ ================
+0     C(r)             S(r)
+1     S(64 - r)        C(64 - r)
+2     -S(r)            C(r)
+3     -C(64 - r)       S(64 - r)
+4     -C(r)            -S(r)
+5     -S(64 - r)       -C(64 - r)
+6     S(r)             -C(r)
+7     C(64 - r)        -S(64 - r)
+===== ================ ================
+
+The twiddle ``W512^n = exp(-j 2 pi n / 512)`` has real part ``cos(theta)`` and
+imaginary part ``-sin(theta)`` from this table.
+
+Window
+------
+
+The Hann coefficient of sample ``n`` (0 to 511) is ``h(n) = 4096 - cos_n``,
+where ``cos_n`` is the folded cosine of angle index ``n``. It is
+``(1 - cos(2 pi n / 512)) / 2`` with 13 fraction bits, in ``0 .. 8192``. The
+windowed sample is ``y(n) = sat16(rhe(x(n) * h(n), 9))``. The FFT input is the
+complex sequence ``z(m) = y(2m) + j y(2m + 1)``, ``m = 0 .. 255``, so channel A
+(even samples) forms the real part and channel B (odd samples) the imaginary
+part.
+
+The window is needed because, with a rectangular frame, a tone's own leakage
+into its mirror bin is larger than a 100 fs skew image and does not average out
+over frames.
+
+FFT
+---
+
+The FFT is a 256-point radix-2^2 single-path delay feedback pipeline in
+decimation in frequency, with eight radix-2 butterflies BF1 to BF8. BF1 has a
+feedback delay of 128 complex words (FFT delay RAM 0, two words a row), BF2 one
+of 64 (FFT delay RAM 1), and BF3 to BF8 delays of 32, 16, 8, 4, 2 and 1 words in
+flops. A twiddle multiplier follows BF2, BF4 and BF6.
+
+The arithmetic is defined on arrays. A frame enters as ``a0(p) = z(p)``. For the
+stage pair ``L = 0 .. 3`` the block size is ``M = 256 / 4^L`` and the quarter
+``Q = M / 4``. Inside every block of ``M`` words at base ``b``:
+
+* Odd butterfly BF(2L+1), for ``n = 0 .. M/2 - 1``:
+  ``u(b + n) = a(b + n) + a(b + n + M/2)`` and
+  ``u(b + n + M/2) = a(b + n) - a(b + n + M/2)``, each part then
+  ``sat16(rhe(., s))`` with that butterfly's scale bit ``s``.
+* Even butterfly BF(2L+2), in each half ``h = 0, 1`` (``c = b + h M/2``) and for
+  ``n = 0 .. Q - 1``: ``t = (-j)^h u(c + n + Q)``, then
+  ``v(c + n) = u(c + n) + t`` and ``v(c + n + Q) = u(c + n) - t``, each part
+  ``sat16(rhe(., s))``. The rotation by ``-j`` (real part ``Im``, imaginary part
+  ``-Re``) is exact and is applied before the add.
+* Twiddle after BF2, BF4 and BF6 (``L < 3``): the word at offset
+  ``o = k1 M/2 + k2 Q + n`` of its block, ``n < Q``, is multiplied by
+  ``W512^((512 / M) * n * (k1 + 2 k2) mod 512)``. With ``w = wr + j wi`` from the
+  table the result is ``sat16(rhe(re * wr - im * wi, 12))`` and
+  ``sat16(rhe(re * wi + im * wr, 12))``.
+
+After BF8 the word at position ``p`` is ``Z(bitrev8(p))``, the DFT of the frame
+times ``2^-(s1 + ... + s8)``, up to rounding.
+
+The scale bits ``s1`` to ``s8`` of the SCALE register travel with the frame, so
+every butterfly changes its scale exactly at its own frame boundary and a frame
+never runs under two settings.
+
+Pair LIFO and real split
+------------------------
+
+In bit-reversed order the outputs fall into blocks of 1, 1, 2, 4, ... 128 words
+in which the partner ``256 - k`` of each word is its mirror about the block's
+centre. A 64-entry LIFO holds the first half of each block, and each word of
+the second half pops its partner. It is empty at every frame boundary.
+``Z(0)`` and ``Z(128)`` have no partner and are dropped.
+
+For each pair, with ``k`` the smaller of the two indices (1 to 127), ``A = Z(k)``
+and ``B = Z(256 - k)``:
+
+* ``E = A + conj(B)`` and ``O = A - conj(B)``, exact.
+* ``P = W512^k * O``, exact (no rounding), with ``w`` from the table.
+* ``X(k) = (E * 4096 - j P) / 2`` and ``X(256 - k) = (conj(E) * 4096 - j conj(P)) / 2``
+  in units of 4096, so with ``d = 13 + s9``:
+
+  - ``X(k).re = sat16(rhe(4096 E.re + P.im, d))``
+  - ``X(k).im = sat16(rhe(4096 E.im - P.re, d))``
+  - ``X(256-k).re = sat16(rhe(4096 E.re - P.im, d))``
+  - ``X(256-k).im = sat16(rhe(-4096 E.im - P.re, d))``
+
+``s9`` is the ninth scale bit. Both bins of a pair come from the same product,
+so they are produced together.
+
+Spectrum bank mapping
+---------------------
+
+Frame f is written to spectrum bank ``f mod 2`` (counting valid frames from
+reset). Word ``k``, for ``k = 1 .. 127``, holds ``X(k)`` and ``X(256 - k)``:
+
+========= =================
+bits      contents
+========= =================
+15:0      ``X(k).re``
+31:16     ``X(k).im``
+47:32     ``X(256 - k).re``
+63:48     ``X(256 - k).im``
+========= =================
+
+Word 0 is neither written nor read, because bins 0, 128 and 256 carry no image
+information. Because both bins of a mirror pair are in one word, a single-port
+bank delivers one pair a cycle, and the FFT's bit-reversed order costs only the
+LIFO. The pair reader reads words 1 to 127 of the bank that holds the previous
+frame while the split writes the other.
+
+Capture bank mapping
+--------------------
+
+A capture bank row holds one 192-bit beat, row ``r`` holding samples ``16r`` to
+``16r + 15`` of the frame in bits 191:0 (sample ``i`` of the beat in bits
+``12i + 11 : 12i``). Rows 0 to 31 are used. Bits 255:192 are written as zero.
+
+Accumulator
+-----------
+
+For each pair the accumulator forms, exactly, ``cr + j ci = X(k) * X(256 - k)``
+(no conjugate), ``pa = |X(k)|^2`` and ``pb = |X(256 - k)|^2``. Each of the four
+is rounded to 20 bits: ``sat20(rhe(v, 12))``. A product that saturates sets
+the frame's saturation tag. Each is added to its 27-bit accumulator,
+``sat27(acc + product)``. In the first frame of a window the product is written
+without reading.
+
+================== =============== =================
+RAM                bits 26:0       bits 53:27
+================== =============== =================
+accumulator RAM 0  cross sum ``CR`` cross sum ``CI``
+accumulator RAM 1  power sum ``PA`` power sum ``PB``
+================== =============== =================
+
+Bits 63:54 are written as zero. 128 frames of 20-bit products fit 27 bits, so
+the 27-bit saturation is reached by no legal window length.
+
+The read-modify-write is one 27-bit saturating add from registered read data:
+read at cycle t, data registered at t + 1, written at t + 2. Each address is
+touched once a frame, so no bypass is needed. The pair reader issues the
+accumulator read address at a fixed offset after its spectrum read, and the
+write follows within 9 cycles of the spectrum read. In the last frame of a
+window the final sums are also passed to the regression unit, one pair a cycle.
+
+Regression
+----------
+
+The regression takes the final sums of the pairs ``k`` with
+``KMIN <= k <= KMAX`` (the window's fit range), leaving out pairs 1, 126 and 127
+whatever the range. Pair 1 carries the converter offsets' leakage (DC into bin
+1, the offset image at bin 256 into bin 255) and pairs 126 and 127 the leakage
+of a tone at a quarter of the sample rate, which the window spreads into both
+bins of those pairs.
+
+For each pair the stronger bin gives the frequency: ``f = k`` if ``PA >= PB``,
+else ``f = 256 - k``. With ``f1 = k`` and ``f2 = 256 - k`` the pair's terms are
+(``>>`` an arithmetic shift, rounding toward minus infinity):
+
+=============== ==========================================
+term            definition
+=============== ==========================================
+``s``           ``PA + PB``
+``q``           ``(PA f1^2 + PB f2^2) >> 16``
+``l``           ``(PA f1 + PB f2) >> 8``
+``t2``          ``(f^2 s) >> 16``
+``t4``          ``(f^2 q) >> 16``
+``l2``          ``(f l) >> 8``
+``r0``          ``CR``
+``r2``          ``(f^2 CR) >> 16``
+``j1``          ``(f CI) >> 8``
+=============== ==========================================
+
+Each term is summed over the pairs in 64-bit registers into ``S0, S2, T2, T4,
+L2, R0, R2, J1``. With ``u = f / 256`` the model is ``CR = a0 s + a2 q`` and
+``CI = b1 l``, because each bin's signal puts its image on the other bin, so a
+pair's cross sum is ``PA c(f1) + PB c(f2)`` with ``c(u) = a0 + a2 u^2 + j b1 u``.
+The rows are weighted by the stronger bin's ``u^2`` (real part) and ``u``
+(imaginary part):
+
+* ``[S0 S2; T2 T4] [a0; a2] = [R0; R2]``
+* ``J1 = b1 L2``
+
+Solve:
+
+1. Quiet window: if ``S0 < 256`` or ``L2 = 0``, all three previous results are
+   kept, ``coef_valid`` is not asserted and the status packet carries the
+   quiet flag. This covers a window without power and an empty fit range.
+2. Normalize: ``n = max(0, bitlen(S0) - 30)``, and all eight sums are shifted
+   right by ``n`` (arithmetic). They then fit 31 bits.
+3. ``D = S0 T4 - S2 T2``. The fit is singular if ``D <= (S0 T4) >> 6``.
+4. Full fit: ``a0 = div(R0 T4 - S2 R2, D)`` and ``a2 = div(S0 R2 - T2 R0, D)``.
+5. Singular fit: ``a2`` keeps its previous value, and
+   ``a0 = div(R0 - ((a2 S2) >> 23), S0)``, so the held bandwidth term is taken
+   out of the constant. The status packet carries the singular flag.
+6. ``b1 = div(J1, L2)``.
+
+``div(x, y)`` is ``sign(x) sign(y) floor(|x| 2^23 / |y|)``, with the magnitude
+limited to ``2^23 - 1``. Every product above is exact (at most 62 bits after
+normalization). One shared sequential multiplier and divider solve the
+equations in well under 4,096 cycles, the shortest window.
+
+Results and constants
+---------------------
+
+The results are the fitted coefficients, 24-bit two's complement with 23
+fraction bits. Previous results are zero after a core reset.
+
+=============== ============ ===============================================
+port            coefficient  meaning
+=============== ============ ===============================================
+``coef_gain``   ``a0``       gain mismatch: channel B gain over A is ``1 - 2 a0``
+``coef_skew``   ``b1``       skew: channel B samples ``2 b1 / pi`` of the
+                             aggregate sample period later than nominal
+``coef_bw``     ``a2``       bandwidth: the real image ratio at half the sample
+                             rate due to bandwidth mismatch
+=============== ============ ===============================================
+
+The image ratio of a mismatch ``D(f) = (H_A - H_B) / (H_A + H_B)`` is
+``c = conj(D)``. A gain ``H_B = 1 + g`` gives ``a0 = -g / 2``. A delay ``dt`` of
+channel B gives ``c = j pi dt f``, so ``b1 = (pi / 2) dt / T`` with ``T`` the
+aggregate sample period (58.8 ps at 16 samples a 941 ps cycle). First-order
+channels of bandwidth ``fA`` and ``fB`` give
+``a2 = -(1/8) (fs / fA)^2 + (1/8) (fs / fB)^2``, whose phase part reads as skew.
+
+Frame schedule
+--------------
+
+* Capture writes a frame of 32 consecutive valid beats into a free capture bank
+  (bank 0 first after reset, then alternating). A frame starts at any valid
+  beat while a bank is free and capture is enabled. A beat with ``adc_valid``
+  low inside a frame abandons the frame, and the same bank is refilled from the
+  next valid beat. Beats that arrive while both banks are full are dropped.
+* The FFT works in frame slots of 256 cycles, counted from the end of the core
+  reset. At a slot start the FFT input takes the oldest full bank, if any, and
+  the frame is valid if capture is enabled. Otherwise the slot is empty. The
+  bank is freed when its last row has been read, within the slot.
+* Each slot reads one complex sample a cycle, so a frame is taken every 256
+  cycles while frames wait. A source that sends one frame every 288 cycles or
+  more never has a beat dropped, whatever the phase of the slots.
+* The split writes the frame's 127 pair words into its spectrum bank while the
+  pair reader reads the previous frame from the other bank, and the accumulator
+  updates 127 entries a frame. The sustained rate is one frame per 256 cycles.
+
+Windows
+-------
+
+The window's first frame, last frame, length and fit range, and the frame's
+scale bits, travel with each frame as tags from the FFT input. The FFT input
+samples the latest configuration snapshot at each slot start. The length and
+fit range are taken at a window's first frame and hold for that window. After
+``WINDOW`` valid frames the window ends and the next valid frame starts a new
+one. Clearing ``enable`` abandons the open window: no result is posted for it,
+and the first valid frame after ``enable`` is set again starts a new window.
+While ``enable`` is clear, capture starts no frame and waiting frames are read
+and discarded.
+
+A window's saturation flag is set if any frame of it saturated at any 16-bit
+rounding point or any 20-bit product.
+
+Clocks
+------
+
+=========== ========= ==========================================
+clock       period    domain
+=========== ========= ==========================================
+``clk``     941 ps    capture, FFT, buffer, accumulator, regression,
+                      core side of the crossings
+``fab_clk`` 4.0 ns    packets, registers, fabric side of the
+                      crossings
+=========== ========= ==========================================
+
+In scan shift both clocks run at 10 ns. The two clocks are asynchronous. Clock
+gates (``tical_clock_gate`` on ICGx1_ASAP7_75t_L) are placed on the FFT
+butterflies and delay lines, the LIFO and split, the accumulator pipeline, the
+regression unit and the capture read register, each from a registered enable.
+Every gate is forced open while its domain is in reset and while ``scan_en`` is
+high.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``fab_rst_n`` the fabric domain. Both are
+active low and asserted asynchronously at the port. Each reaches its domain
+through a two-flop reset synchronizer, followed by a tree of registered copies
+in which no flop drives more than 48 resets. Registers use synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset, so the clocks must run
+while a reset is low. Datapath registers that valid bits qualify have no reset.
+
+A reset of the core alone discards captured samples, keeps ``coef_valid`` low,
+clears the previous results to zero and stops configuration snapshots. The
+fabric keeps its registers and answers packets. Estimates that would have been
+posted are lost.
+
+A reset of the fabric alone keeps ``cfg_ready`` and ``sts_valid`` low and
+returns every register to its reset value. The core keeps estimating with the
+last snapshot it took, and its posts to the status stream are dropped. The drop
+counter is itself in reset, so those drops are not counted.
+
+Each side tells the other its synchronized reset state. A side entering reset
+first raises its reset state and holds its handshake toggles for a set time
+(16 core cycles, or 2 fabric cycles), so that the other side has seen the reset
+state before the toggles clear and a cleared toggle is never taken for a
+request or an acknowledge. While the other side is in reset, a side holds its
+own toggles at zero and ignores the handshake. The holding registers of both
+crossings have no reset, so a one-sided reset cannot tear data that the other
+side is capturing.
+
+The minimum reset length covers the port synchronizer (3 edges, one of them
+for the asynchronous assertion), the reset tree (3 levels), the toggle hold
+and the other domain's synchronizer (3 of its edges):
+
+========= =========================================== ==========
+reset     minimum low time                            derivation
+========= =========================================== ==========
+rst_n     32 ``clk`` cycles with 4 ``fab_clk`` cycles 3 + 3 + 16 core edges, 3 fabric edges
+          inside them (32 cycles, 30.1 ns, cover both)
+fab_rst_n 8 ``fab_clk`` cycles with 10 ``clk`` cycles 3 + 3 + 2 fabric edges, 3 core edges
+          inside them (8 cycles, 32 ns, cover both)
+========= =========================================== ==========
+
+A reset takes hold in its domain at most 6 edges after the port falls, and the
+domain leaves it 6 edges after the port rises. The first transfer after a
+reset is accepted from then on: ``cfg_ready`` rises and capture accepts beats.
+
+Crossings
+---------
+
+* Configuration snapshot, fabric to core: once in every frame slot the core
+  toggles a request. The fabric copies its registers into a holding register
+  and toggles the acknowledge. The core copies the holding register when the
+  synchronized acknowledge changes. The holding register is stable while the
+  request is open, so the copy is a qualified crossing.
+* Results, core to fabric: at a post the core writes the results and flags into
+  a holding register and toggles a request. The fabric copies them into its
+  pending estimate and toggles the acknowledge. Posts are at least 4,096 cycles
+  apart and the handshake takes under 20, so a post never meets an open
+  request.
+* Resets: each side's reset state crosses through a ``tical_sync`` two-flop
+  synchronizer.
+
+Crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` of 0.9 ns
+with ``set_false_path -hold``.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH). There are 16 chains, split by clock domain so
+that no lock-up latch is needed: chains 0 to 14 in the ``clk`` domain and chain
+15 in the ``fab_clk`` domain, balanced in length within each domain. The scan
+ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched
+after placement. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle, 3:2 wide, at 56% starting utilization (synthesized
+cells and macros over the core). It is derived from the synthesized area by the
+floorplan script and frozen at RTL freeze. The floorplan follows the data flow
+from west to east.
+
+================ =====================================================
+region           contents
+================ =====================================================
+west channel     adc input registers, capture write data, read mux
+capture column   capture banks 0 and 1, flush with the south and north
+                 core edges, with a channel between them for the
+                 sample pair and ``clk``
+FFT region       butterflies and multipliers in pipeline order, delay
+                 RAMs beside BF1 and BF2, LIFO and split at the east end
+spectrum column  spectrum banks 0 and 1, stacked
+accumulator      product pipeline, accumulate logic, accumulator RAMs
+east strip       regression unit and the coefficient port
+north strip      packet unit, crossings, fabric pins
+south strip      scan and reset pins
+================ =====================================================
+
+================== ============== ================
+macro              role           size (um)
+================== ============== ================
+fakeram7_64x256    capture bank   33.25 x 46.8
+fakeregfile_64x64  FFT delay RAM  8.36 x 28.0
+fakeram7_128x64    spectrum bank  16.72 x 21.6
+fakeregfile_128x64 accumulator    8.36 x 33.6
+================== ============== ================
+
+Every macro has its pins on its west edge (M4) and faces the logic that uses
+them, with room beside its pins for hold buffers. Channels that hold rows are
+at least 14 um wide, so that they get taps. Signals use M1 to M7. The grid has
+rails on M1 and M2, straps on M5 and M6 with a macro grid over each SRAM,
+sparse M7 straps joining M6 to M8, and M8 and M9 straps that carry power and
+form the block's supply pins. Static IR drop stays under 3% on each rail at the
+workload's power with 1.5 mW added for each SRAM.

@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by
+reviewers who had no part in it. Each row gives the failing case that was
+shown, its severity, the fix now in the specification, and the test or run
+that covers it. Rows marked open are not yet closed by a passing test or run.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A single tone at bin 50.5 with no mismatch and a rectangular frame reads
+       540 to 945 fs of false skew, and a true 100 fs reads as 1,313 fs. The
+       error does not shrink with more frames.
+     - serious
+     - Hann window at the FFT input from the twiddle cosine table, in the model
+       too (specification, Window).
+     - model tests of an off-centre tone without mismatch and of 100 fs; bench
+       run ``tones`` (cases ``tone_clean``, ``tone_skew``) bit for bit.
+   * - A tone at bin 205.5 with 100 fs of skew has its image at pair 50, and a
+       fit in k reports 407 fs.
+     - serious
+     - Each pair takes the frequency of its stronger bin (specification,
+       Regression).
+     - model test of tones above and below a quarter of the sample rate;
+       bench run ``tones`` (case ``tones_mixed``).
+   * - All power at one frequency makes the real-part determinant zero and
+       the divider divides by zero.
+     - serious
+     - Determinant threshold, fallback to a constant with the bandwidth result
+       held and flagged.
+     - bench run ``singular`` (case ``tone_centred``, whose first window is a
+       two-tone window).
+   * - A scale change at one instant puts Z(103) and its partner Z(153) under
+       different scales, a false image of about 450 fs in a 16-frame window.
+       Enable written to 0 stopped all later snapshots.
+     - serious
+     - Snapshots in every frame slot, scale bits and window tags carried with
+       each frame, each butterfly switching at its own frame boundary.
+     - bench run ``window`` (case ``scale_switch`` accepts only untorn
+       results, enable cleared and set again).
+   * - A bin-1 cosine with the largest FFT output at 25,000 gives X(1) of
+       about 49,400, which wraps. A butterfly output (30000, 30000) times
+       W256^32 gives 42,426.
+     - serious
+     - Ninth scale bit for the split, saturation and the saturation flag at
+       every 16-bit rounding point.
+     - bench run ``saturation``; model checks that the case saturates.
+   * - Registers behind a clock gate miss the synchronous reset, because the
+       gate's registered enable resets first and closes the gate.
+       ``coef_valid`` is X after reset.
+     - serious
+     - Every clock gate is forced open while its domain is in reset.
+     - open: the four-state Icarus run and gate-level runs from random and
+       all-ones starts are not built yet.
+   * - The reset synchronizer's last flop drives thousands of resets, and a
+       LIFO read pointer bit drives about 1,024 select pins.
+     - serious
+     - Registered reset tree with no flop over 48 resets, datapath registers
+       without reset, cloned pointers.
+     - open: the routed control fanout report is not built yet.
+   * - A core reset between the fabric's request sampling and its capture
+       clears the held results under the capture.
+     - serious
+     - Holding registers of both crossings have no reset.
+     - bench runs ``core_reset`` and ``fab_reset`` (resets swept over the
+       transfers).
+   * - At SS the flop and setup leave about 774 ps for logic and wire, so
+       800 ps of logic before layout fails every stage.
+     - serious
+     - 600 to 650 ps of logic a stage before layout.
+     - placed timing at SS in the run records; the routed stage report is
+       open.
+   * - The cross-product pipeline with a separate rounding stage has that
+       stage at 39% of the period.
+     - serious
+     - Two product stages, the second ending with the rounding. The
+       accumulator update is reported apart.
+     - open: the routed stage report is not built yet.
+   * - The size check allowed three times the estimated cells.
+     - minor
+     - The planned size ratio is 1.0.
+     - signoff size check.
+   * - Rows above and below a capture bank at mid-height were 8.7 um, too
+       narrow for taps.
+     - minor
+     - Banks flush with the core's south and north edges, with a channel of
+       about 33 um between them.
+     - floorplan check in CI; signoff placement check.
+   * - M6 and M8 are both horizontal, so the top straps reach the core grid
+       only by chance.
+     - minor
+     - Sparse M7 straps joining M6 to M8.
+     - signoff grid check.
+   * - A window length of 8 halves the solver's time and 200 allows
+       accumulator saturation.
+     - minor
+     - Lengths outside 16 to 128 are rejected with code 5.
+     - bench run ``config``.
+   * - An estimate could meet an open result handshake while the status
+       stream is held off.
+     - minor
+     - The unsent estimate is replaced and counted, the coefficient port
+       still posts, and ``cfg_ready`` is low while a response waits.
+     - bench run ``config``.
+   * - A synchronous reset takes hold on the second or third edge and needs
+       running clocks.
+     - minor
+     - The specification states the edge counts and that clocks run during
+       reset.
+     - bench runs ``core_reset``, ``fab_reset``, ``both_reset``.
+   * - The spectrum bank has no write mask, so word 0 would be written twice.
+     - minor
+     - Word 0 is not written at all, because bins 0, 128 and 256 are never
+       read.
+     - bench runs compare every estimate bit for bit.
+   * - At FFT_WIDTH = 4 two pairs can form in a cycle, which a single-port
+       bank cannot take.
+     - minor
+     - That width needs a pair FIFO, which the sizing estimate counts.
+     - sizing record in the run records.
+
+Cases from the second review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Bins k and 256 - k both carry signals, and dividing the cross sum by
+       the stronger power alone doubles the gain estimate for a flat
+       spectrum.
+     - serious
+     - The normal equations use the pair's total power ``PA + PB`` and the
+       power-weighted ``u^2`` and ``u`` of both bins, with the stronger bin's
+       frequency as the row multiplier.
+     - model test on a dense multitone against the injected mismatch; bench
+       run ``noise``.
+   * - The window spreads a tone at a quarter of the sample rate into both bins
+       of pair 127, and the converter offsets into pair 1, so a constant false
+       product is fitted.
+     - serious
+     - Pairs 1, 126 and 127 are always left out of the fit. A window whose
+       remaining power is below the quiet limit posts nothing.
+     - open in part: the rule to hold results when the remaining pairs carry
+       only a small share of the total power is not in the design, so an
+       off-centre tone near a quarter of the sample rate can still fit its own
+       leakage in pairs 124 and 125.
+   * - The single-tone fallback counts the held bandwidth term twice.
+     - serious
+     - The fallback takes the held bandwidth term out of the real cross sum.
+     - bench run ``singular`` (case ``tone_centred`` holds a nonzero a2).
+   * - A window without power divides zero by zero and posts the result.
+     - serious
+     - Quiet windows (``S0`` under 256 or ``L2`` zero) keep all results, post
+       nothing on the coefficient port and are flagged.
+     - bench run ``singular`` (case ``quiet``).
+   * - A core reset alone can make the fabric see a new result request,
+       because the cleared toggle and the reset state cross separately.
+     - serious
+     - A side entering reset raises its reset state and holds its toggles for
+       16 core or 2 fabric cycles before clearing them.
+     - bench run ``core_reset``.
+   * - Replacing an unsent estimate can change a status packet that has
+       started.
+     - serious
+     - A packet is frozen from its first ``sts_valid`` until its last word. A
+       newer estimate waits in a pending register, where replacement and drop
+       counting happen.
+     - bench run ``config``.

@@ -1,0 +1,177 @@
+import math
+import os
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+
+import gen_cases
+import signals
+import tical_model as model
+from costable import hann
+from signals import Converter, Tone
+
+SKEW_100FS = (math.pi / 2) * 100e-15 * signals.SAMPLE_RATE
+TONE = Tone(50.37, 0.7, 0.3)
+
+
+def estimate(tones, converter, frames=16, config=None, estimator=None):
+    config = config or model.Config()
+    estimator = estimator or model.Estimator()
+    for samples in signals.frames(tones, converter, frames):
+        estimator.frame(samples, config)
+    return estimator.results[-1]
+
+
+def as_fraction(value):
+    return value / 2 ** model.RESULT_FRACTION
+
+
+# NUMBER FORMATS
+
+def test_rhe_ties_to_even():
+    assert [model.rhe(v, 1) for v in (-3, -1, 1, 3, 5)] == [-2, 0, 0, 2, 2]
+    assert model.rhe(7, 2) == 2
+    assert model.rhe(-7, 2) == -2
+    assert model.rhe(1234, 0) == 1234
+
+
+def test_div_truncates_and_limits():
+    assert model.div(1, 3) == (1 << 23) // 3
+    assert model.div(-1, 3) == -((1 << 23) // 3)
+    assert model.div(1, -3) == -((1 << 23) // 3)
+    assert model.div(5, 1) == (1 << 23) - 1
+    assert model.div(-5, 1) == -((1 << 23) - 1)
+    assert model.div(0, -7) == 0
+
+
+# FFT AND SPLIT
+
+def frames_under_test():
+    yield signals.frames([TONE], Converter(skew=100e-15), 1)[0]
+    yield signals.frames(signals.multitone(60, 0.2, seed=5), signals.IDEAL, 1)[0]
+
+
+@pytest.mark.parametrize("samples", list(frames_under_test()))
+def test_fft_matches_numpy(samples):
+    tag = model.Tag()
+    z = model.window(samples, tag)
+    bins = model.spectrum(model.fft(z, model.RESET_SCALE, tag))
+    reference = np.fft.fft([re + 1j * im for re, im in z]) / 256
+    error = np.array([re + 1j * im for re, im in bins]) - reference
+    assert not tag.saturated
+    assert np.max(np.abs(error.real)) < 2.0
+    assert np.max(np.abs(error.imag)) < 2.0
+
+
+@pytest.mark.parametrize("samples", list(frames_under_test()))
+def test_split_matches_real_fft(samples):
+    tag = model.Tag()
+    bins = model.spectrum(model.fft(model.window(samples, tag), model.RESET_SCALE, tag))
+    pairs = model.real_split(bins, 0, tag)
+    windowed = [model.rhe(samples[n] * hann(n), 9) for n in range(512)]
+    reference = np.fft.fft(windowed) / 256
+    for k in range(1, 128):
+        low, high = pairs[k]
+        assert abs(complex(*low) - reference[k]) < 3.0
+        assert abs(complex(*high) - reference[256 - k]) < 3.0
+
+
+# ESTIMATES
+
+def test_gain_mismatch():
+    result = estimate([TONE], Converter(gain=0.01))
+    assert abs(as_fraction(result.a0) + 0.005) < 1e-4
+
+
+def test_skew():
+    result = estimate([TONE], Converter(skew=100e-15))
+    assert abs(as_fraction(result.b1) - SKEW_100FS) < 0.06 * SKEW_100FS
+
+
+def test_clean_off_centre_tone():
+    result = estimate([TONE], signals.IDEAL)
+    assert abs(as_fraction(result.b1)) < 0.1 * SKEW_100FS
+    assert abs(as_fraction(result.a0)) < 0.1 * SKEW_100FS
+
+
+def test_skew_either_side_of_quarter_rate():
+    skew = Converter(skew=100e-15)
+    low = estimate([Tone(40.3, 0.7, 0.3)], skew)
+    high = estimate([Tone(200.7, 0.7, 1.3)], skew)
+    both = estimate([Tone(40.3, 0.4, 0.3), Tone(200.7, 0.4, 1.3)], skew)
+    readings = [as_fraction(r.b1) for r in (low, high, both)]
+    for reading in readings:
+        assert abs(reading - SKEW_100FS) < 0.15 * SKEW_100FS
+    assert max(readings) - min(readings) < 0.15 * SKEW_100FS
+
+
+def test_centred_tone_is_singular():
+    result = estimate([Tone(64.0, 0.7, 0.5)], Converter(gain=0.02))
+    assert result.flags == model.FLAG_SINGULAR
+    assert result.a2 == 0
+    assert abs(as_fraction(result.a0) + 0.01) < 0.06 * 0.01
+
+
+def held_bandwidth_run(held_correction):
+    converter = Converter(0.02, 0.0, 8.0e9, 8.2e9)
+    estimator = model.Estimator(held_correction)
+    estimate([Tone(40.3, 0.4, 0.3), Tone(90.6, 0.4, 2.0)], converter, estimator=estimator)
+    estimate([Tone(64.0, 0.7, 0.5)], converter, estimator=estimator)
+    return estimator.results
+
+
+def test_singular_fit_removes_held_bandwidth():
+    full, singular = held_bandwidth_run(True)
+    assert full.flags == 0
+    assert full.a2 != 0
+    assert singular.flags == model.FLAG_SINGULAR
+    assert singular.a2 == full.a2
+    assert abs(as_fraction(singular.a0) + 0.01) < 0.06 * 0.01
+
+
+def test_fallback_without_held_bandwidth_is_caught():
+    correct = held_bandwidth_run(True)[1]
+    wrong = held_bandwidth_run(False)[1]
+    assert wrong.a0 != correct.a0
+    assert abs(as_fraction(wrong.a0) + 0.01) > abs(as_fraction(correct.a0) + 0.01)
+    assert abs(as_fraction(wrong.a0) + 0.01) > 0.06 * 0.01
+
+
+def test_zero_input_is_quiet():
+    result = estimate([], signals.IDEAL)
+    assert result.flags == model.FLAG_QUIET
+    assert not result.posted
+    assert (result.a0, result.b1, result.a2) == (0, 0, 0)
+
+
+def test_quiet_window_holds_results():
+    estimator = model.Estimator()
+    first = estimate([TONE], Converter(gain=0.01, skew=100e-15), estimator=estimator)
+    quiet = estimate([], signals.IDEAL, estimator=estimator)
+    assert quiet.flags == model.FLAG_QUIET
+    assert (quiet.a0, quiet.b1, quiet.a2) == (first.a0, first.b1, first.a2)
+    assert quiet.sequence == first.sequence + 1
+
+
+def test_empty_fit_range_is_quiet():
+    result = estimate([TONE], signals.IDEAL, config=model.Config(kmin=60, kmax=20))
+    assert result.flags == model.FLAG_QUIET
+
+
+def test_unscaled_butterflies_saturate():
+    cosine = [Tone(1, 2047.5 / 2048, 0.0)]
+    assert estimate(cosine, signals.IDEAL).flags & model.FLAG_SATURATED == 0
+    assert estimate(cosine, signals.IDEAL, config=model.Config(scale=0x0FC)).flags & model.FLAG_SATURATED
+
+
+# GENERATED CASES
+
+def test_cases_match_generator():
+    for case in gen_cases.build_cases():
+        sets = case.result_sets()
+        for name, text in gen_cases.case_files(case, sets).items():
+            with open(os.path.join(gen_cases.CASES, case.name, name)) as handle:
+                assert handle.read() == text, (case.name, name)

@@ -138,7 +138,7 @@ def twiddle_stage(v, size, tag):
 
 
 def fft(z, scale, tag):
-    """Butterfly outputs in pipeline order: position p holds Z(bitrev8(p))."""
+    """Butterfly outputs in pipeline order, so position p holds Z(bitrev8(p))."""
     a = list(z)
     for stage in range(4):
         size = POINTS >> (2 * stage)
@@ -349,7 +349,7 @@ class Estimator:
 
 
 def run(frames, configs, held_correction=True):
-    """Results of every completed window; configs is one Config or one a frame."""
+    """Results of every completed window, from one Config or from one Config a frame."""
     estimator = Estimator(held_correction)
     if isinstance(configs, Config):
         configs = [configs] * len(frames)

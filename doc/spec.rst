@@ -304,8 +304,18 @@ The image ratio of a mismatch ``D(f) = (H_A - H_B) / (H_A + H_B)`` is
 ``c = conj(D)``. A gain ``H_B = 1 + g`` gives ``a0 = -g / 2``. A delay ``dt`` of
 channel B gives ``c = j pi dt f``, so ``b1 = (pi / 2) dt / T`` with ``T`` the
 aggregate sample period (58.8 ps at 16 samples a 941 ps cycle). First-order
-channels of bandwidth ``fA`` and ``fB`` give
-``a2 = -(1/8) (fs / fA)^2 + (1/8) (fs / fB)^2``, whose phase part reads as skew.
+channels of bandwidth ``fA`` and ``fB`` give, for bandwidths well above half
+the sample rate, ``a2 = (1/16) ((fs / fB)^2 - (fs / fA)^2)``. Their phase
+difference reads as skew.
+
+The 12-bit twiddle table sets a floor under the skew estimate. A clean tone at
+bin 40.3 reads 6 to 18 fs of skew, depending on its phase, where a
+floating-point fit of the same samples reads under 2 fs. The 20-bit products
+keep the top bits of each 32-bit product, so weak bins lose their cross
+products. SCALE must be set to the signal level: a dense multitone at a third
+of full scale reads a gain of -0.0002 for 0.005 injected at SCALE 0x0FF, and
+0.0055 at SCALE 0x0FC. These figures come from the reference model's case
+report (``python3 model/gen_cases.py``).
 
 Frame schedule
 --------------

@@ -146,8 +146,11 @@ Cases from the second review
      - The normal equations use the pair's total power ``PA + PB`` and the
        power-weighted ``u^2`` and ``u`` of both bins, with the stronger bin's
        frequency as the row multiplier.
-     - model test on a dense multitone against the injected mismatch; bench
-       run ``noise``.
+     - open in part: the model and the design follow the fix, and the bench
+       run ``noise`` compares them bit for bit, but no case puts independent
+       signals into both bins of one pair. The multitone generator keeps every
+       tone 4 bins away from another tone's mirror, because two steady tones in
+       one pair leave a product that does not average out.
    * - The window spreads a tone at a quarter of the sample rate into both bins
        of pair 127, and the converter offsets into pair 1, so a constant false
        product is fitted.

@@ -312,8 +312,8 @@ The 12-bit twiddle table sets a floor under the skew estimate. A clean tone at
 bin 40.3 reads 6 to 18 fs of skew, depending on its phase, where a
 floating-point fit of the same samples reads under 2 fs. The 20-bit products
 keep the top bits of each 32-bit product, so weak bins lose their cross
-products. SCALE must be set to the signal level: a dense multitone at a third
-of full scale reads a gain of -0.0002 for 0.005 injected at SCALE 0x0FF, and
+products. SCALE must be set to the signal level: a dense multitone of 60 tones at
+0.2 of full scale (RMS) reads a gain of -0.0002 for 0.005 injected at SCALE 0x0FF, and
 0.0055 at SCALE 0x0FC. These figures come from the reference model's case
 report (``python3 model/gen_cases.py``).
 

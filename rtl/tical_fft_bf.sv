@@ -1,0 +1,105 @@
+// Radix-2 SDF butterfly with its commutator, scaling and saturation.
+module tical_fft_bf #(
+  parameter int LOG_DELAY = 0,
+  parameter bit EVEN = 1'b0
+) (
+  input  logic        clk,
+  input  logic        gclk,
+  input  logic [7:0]  position,     // input word of the next cycle
+  input  logic        scale,        // frame scale bit, taken before word 0
+  input  logic [31:0] data_in,
+  input  logic [31:0] delay_out,
+  output logic [31:0] delay_in,
+  output logic [31:0] data_out,
+  input  logic        sat_in,
+  output logic        sat_out
+);
+
+  // SELECTS
+  (* keep *) logic [1:0] combine;
+  (* keep *) logic [1:0] rotate;
+  (* keep *) logic [1:0] scale_copy;
+  logic overflow_first;
+
+  always_ff @(posedge clk) begin
+    combine <= {2{position[LOG_DELAY]}};
+    overflow_first <= position == 8'd1;
+    if (position == 8'd0) begin
+      scale_copy <= {2{scale}};
+    end
+  end
+
+  if (EVEN) begin : g_rotate
+    always_ff @(posedge clk) begin
+      rotate <= {2{position[LOG_DELAY + 1]}};
+    end
+  end else begin : g_no_rotate
+    assign rotate = 2'b00;
+  end
+
+  // ROUNDING
+  function automatic logic [16:0] round16(input logic signed [16:0] value, input logic shift);
+    logic signed [17:0] biased;
+    logic signed [16:0] shifted;
+    logic overflow;
+    biased = {value[16], value} + {17'd0, shift};
+    if (shift) begin
+      shifted = biased[17:1];
+      shifted[0] = biased[1] & biased[0];
+    end else begin
+      shifted = biased[16:0];
+    end
+    overflow = shifted[16] != shifted[15];
+    if (overflow) begin
+      round16 = {1'b1, shifted[16], {15{~shifted[16]}}};
+    end else begin
+      round16 = {1'b0, shifted[15:0]};
+    end
+  endfunction
+
+  // BUTTERFLY
+  // With rotate set the later word is multiplied by -j, so its parts swap
+  // and the imaginary sum and difference trade places.
+  logic signed [15:0] top_re;
+  logic signed [15:0] top_im;
+  logic signed [15:0] bottom_re;
+  logic signed [15:0] bottom_im;
+  logic [16:0] sum_re;
+  logic [16:0] plus_im;
+  logic [16:0] dif_re;
+  logic [16:0] minus_im;
+  logic [31:0] sum;
+  logic [31:0] dif;
+
+  assign top_re = delay_out[15:0];
+  assign top_im = delay_out[31:16];
+  assign bottom_re = rotate[0] ? data_in[31:16] : data_in[15:0];
+  assign bottom_im = rotate[0] ? data_in[15:0] : data_in[31:16];
+
+  assign sum_re = round16(17'(top_re) + 17'(bottom_re), scale_copy[0]);
+  assign plus_im = round16(17'(top_im) + 17'(bottom_im), scale_copy[0]);
+  assign dif_re = round16(17'(top_re) - 17'(bottom_re), scale_copy[1]);
+  assign minus_im = round16(17'(top_im) - 17'(bottom_im), scale_copy[1]);
+
+  assign sum = rotate[1] ? {minus_im[15:0], sum_re[15:0]} : {plus_im[15:0], sum_re[15:0]};
+  assign dif = rotate[1] ? {plus_im[15:0], dif_re[15:0]} : {minus_im[15:0], dif_re[15:0]};
+
+  // COMMUTATOR
+  logic overflow;
+
+  assign delay_in = combine[1] ? dif : data_in;
+
+  always_ff @(posedge gclk) begin
+    data_out <= combine[0] ? sum : delay_out;
+    overflow <= combine[0] & (sum_re[16] | plus_im[16] | dif_re[16] | minus_im[16]);
+  end
+
+  tical_fft_sat u_sat (
+    .clk      (clk),
+    .first    (overflow_first),
+    .overflow (overflow),
+    .sat_in   (sat_in),
+    .sat_out  (sat_out)
+  );
+
+endmodule

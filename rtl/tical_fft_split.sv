@@ -1,0 +1,232 @@
+// Mirror pairing of the bit-reversed FFT output and the real split.
+module tical_fft_split (
+  input  logic        clk,
+  input  logic        gclk,
+  input  logic        rst,
+  input  logic [7:0]  position,     // output word of BF8 in the next cycle
+  input  logic        frame_valid,  // frame tags, taken before the first pair
+  input  logic        scale,
+  input  logic [31:0] data_in,
+  output logic        pair_we,
+  output logic [6:0]  pair_addr,
+  output logic [63:0] pair_data,
+  output logic        frame_end,    // the frame's tag is on sat_out
+  input  logic        sat_in,
+  output logic        sat_out
+);
+
+  // PAIR SCHEDULE
+  // Position p of block [2^j, 2^(j+1)) is pushed when bit j-1 is clear and
+  // pops its mirror partner when it is set. The even position of a pair holds
+  // Z(k) with k = bitrev8(p) below 128.
+  logic push_next;
+  logic pop_next;
+  logic [7:0] reversed;
+  logic [6:0] pair_index;
+
+  always_comb begin
+    push_next = 1'b0;
+    pop_next = 1'b0;
+    for (int j = 1; j < 8; j++) begin
+      if (position[j] && (position >> (j + 1)) == 8'd0) begin
+        push_next = !position[j - 1];
+        pop_next = position[j - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      reversed[i] = position[7 - i];
+    end
+  end
+
+  assign pair_index = position[0] ? 7'(8'd0 - reversed) : reversed[6:0];
+
+  // CONTROL PIPELINE
+  (* keep *) logic [1:0] swap;
+  (* keep *) logic [3:0] scale_copy;
+  logic [6:0] index_now;
+  logic [6:0] index_sum;
+  logic [6:0] index_out;
+  logic pair_now;
+  logic pair_sum;
+  logic pair_out;
+  logic frame_open;
+  logic overflow_first;
+
+  always_ff @(posedge clk) begin
+    swap <= {2{position[0]}};
+    index_now <= pair_index;
+    index_sum <= index_now;
+    index_out <= index_sum;
+    overflow_first <= position == 8'd3;
+    if (position == 8'd2) begin
+      scale_copy <= {4{scale}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_now <= 1'b0;
+      pair_sum <= 1'b0;
+      pair_out <= 1'b0;
+      pair_we <= 1'b0;
+      frame_open <= 1'b0;
+      frame_end <= 1'b0;
+    end else begin
+      pair_now <= pop_next;
+      pair_sum <= pair_now;
+      pair_out <= pair_sum;
+      pair_we <= pair_out & frame_open;
+      if (position == 8'd2) begin
+        frame_open <= frame_valid;
+      end
+      frame_end <= position == 8'd4;
+    end
+  end
+
+  // LIFO
+  logic [31:0] popped;
+
+  tical_fft_lifo u_lifo (
+    .clk       (clk),
+    .gclk      (gclk),
+    .push_next (push_next),
+    .pop_next  (pop_next),
+    .data_in   (data_in),
+    .data_top  (popped)
+  );
+
+  // EVEN AND ODD PARTS
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+  logic signed [16:0] even_re;
+  logic signed [16:0] even_im;
+  logic signed [16:0] odd_re;
+  logic signed [16:0] odd_im;
+
+  assign a_re = swap[0] ? popped[15:0] : data_in[15:0];
+  assign a_im = swap[0] ? popped[31:16] : data_in[31:16];
+  assign b_re = swap[1] ? data_in[15:0] : popped[15:0];
+  assign b_im = swap[1] ? data_in[31:16] : popped[31:16];
+
+  always_ff @(posedge gclk) begin
+    even_re <= 17'(a_re) + 17'(b_re);
+    even_im <= 17'(a_im) - 17'(b_im);
+    odd_re <= 17'(a_re) - 17'(b_re);
+    odd_im <= 17'(a_im) + 17'(b_im);
+  end
+
+  // TWIDDLE W512^k
+  // k is 1 to 127, so only octants 0 and 1 occur and both parts are
+  // taken as magnitudes, cos and sin.
+  logic [6:0] table_index;
+  logic [13:0] table_cos;
+  logic [13:0] table_sin;
+  logic signed [13:0] twiddle_cos;
+  logic signed [13:0] twiddle_sin;
+
+  assign table_index = index_now[6] ? 7'd0 - index_now : index_now;
+
+  tical_cos_table u_table (
+    .index     (table_index),
+    .cos_value (table_cos),
+    .sin_value (table_sin)
+  );
+
+  always_ff @(posedge gclk) begin
+    twiddle_cos <= index_now[6] ? table_sin : table_cos;
+    twiddle_sin <= index_now[6] ? table_cos : table_sin;
+  end
+
+  // PRODUCT P = W512^k O, EXACT
+  // P.re = O.re cos + O.im sin and P.im = O.im cos - O.re sin, each kept as
+  // an upper and a lower partial sum of the split twiddle.
+  logic signed [6:0] cos_high;
+  logic signed [6:0] sin_high;
+  logic signed [7:0] cos_low;
+  logic signed [7:0] sin_low;
+  logic signed [24:0] pre_high;
+  logic signed [24:0] pre_low;
+  logic signed [24:0] pim_high;
+  logic signed [24:0] pim_low;
+  logic signed [16:0] delayed_re;
+  logic signed [16:0] delayed_im;
+
+  assign cos_high = twiddle_cos[13:7];
+  assign sin_high = twiddle_sin[13:7];
+  assign cos_low = {1'b0, twiddle_cos[6:0]};
+  assign sin_low = {1'b0, twiddle_sin[6:0]};
+
+  always_ff @(posedge gclk) begin
+    pre_high <= 25'(odd_re * cos_high) + 25'(odd_im * sin_high);
+    pre_low <= 25'(odd_re * cos_low) + 25'(odd_im * sin_low);
+    pim_high <= 25'(odd_im * cos_high) - 25'(odd_re * sin_high);
+    pim_low <= 25'(odd_im * cos_low) - 25'(odd_re * sin_low);
+    delayed_re <= even_re;
+    delayed_im <= even_im;
+  end
+
+  // BINS
+  // X(k) = (4096 E - j P) / 2 and X(256 - k) = (4096 conj(E) - j conj(P)) / 2,
+  // rounded by 13 + s9 bits.
+  function automatic logic [16:0] bin16(input logic signed [31:0] value, input logic shift);
+    logic signed [31:0] biased;
+    logic signed [18:0] shifted;
+    logic tie;
+    logic overflow;
+    biased = value + (shift ? 32'sd8192 : 32'sd4096);
+    if (shift) begin
+      shifted = 19'(biased >>> 14);
+      tie = biased[13:0] == 14'd0;
+    end else begin
+      shifted = 19'(biased >>> 13);
+      tie = biased[12:0] == 13'd0;
+    end
+    shifted[0] = shifted[0] & !tie;
+    overflow = (shifted[18:15] != 4'b0000) && (shifted[18:15] != 4'b1111);
+    if (overflow) begin
+      bin16 = {1'b1, shifted[18], {15{~shifted[18]}}};
+    end else begin
+      bin16 = {1'b0, shifted[15:0]};
+    end
+  endfunction
+
+  logic signed [31:0] even_re_scaled;
+  logic signed [31:0] even_im_scaled;
+  logic signed [31:0] pre;
+  logic signed [31:0] pim;
+  logic [16:0] low_re;
+  logic [16:0] low_im;
+  logic [16:0] high_re;
+  logic [16:0] high_im;
+  logic overflow;
+
+  assign even_re_scaled = 32'(delayed_re) <<< 12;
+  assign even_im_scaled = 32'(delayed_im) <<< 12;
+  assign pre = (32'(pre_high) <<< 7) + 32'(pre_low);
+  assign pim = (32'(pim_high) <<< 7) + 32'(pim_low);
+
+  assign low_re = bin16(even_re_scaled + pim, scale_copy[0]);
+  assign low_im = bin16(even_im_scaled - pre, scale_copy[1]);
+  assign high_re = bin16(even_re_scaled - pim, scale_copy[2]);
+  assign high_im = bin16(-even_im_scaled - pre, scale_copy[3]);
+
+  always_ff @(posedge gclk) begin
+    pair_data <= {high_im[15:0], high_re[15:0], low_im[15:0], low_re[15:0]};
+    pair_addr <= index_out;
+    overflow <= pair_out & (low_re[16] | low_im[16] | high_re[16] | high_im[16]);
+  end
+
+  tical_fft_sat u_sat (
+    .clk      (clk),
+    .first    (overflow_first),
+    .overflow (overflow),
+    .sat_in   (sat_in),
+    .sat_out  (sat_out)
+  );
+
+endmodule

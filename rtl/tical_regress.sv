@@ -905,6 +905,16 @@ module tical_regress (
     end
   end
 
+  logic [15:0] window_count;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[5]) begin
+      window_count <= '0;
+    end else if (post_take[3]) begin
+      window_count <= window_count + 16'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_copy[3]) begin
       coef_bw    <= '0;
@@ -922,16 +932,6 @@ module tical_regress (
         res_flags <= {quiet, singular, window_sat};
         res_seq   <= window_count;
       end
-    end
-  end
-
-  logic [15:0] window_count;
-
-  always_ff @(posedge clk) begin
-    if (rst_copy[5]) begin
-      window_count <= '0;
-    end else if (post_take[3]) begin
-      window_count <= window_count + 16'd1;
     end
   end
 

@@ -445,7 +445,11 @@ module tical_regress (
         quiet_next    = window_quiet;
         singular_next = 1'b0;
         shift_next    = !window_quiet && moment[M_S0][63:30] != '0;
-        state_next    = window_quiet ? ST_POST : ST_NORM;
+        if (window_quiet) begin
+          state_next = ST_POST;
+        end else begin
+          state_next = ST_NORM;
+        end
       end
 
       ST_NORM: begin
@@ -498,7 +502,11 @@ module tical_regress (
 
       ST_SAT: begin
         count_next = 5'd22;
-        state_next = work_ge_divisor ? ST_SIGN : ST_DIV;
+        if (work_ge_divisor) begin
+          state_next = ST_SIGN;
+        end else begin
+          state_next = ST_DIV;
+        end
       end
 
       ST_DIV: begin

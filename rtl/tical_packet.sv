@@ -139,7 +139,7 @@ module tical_packet (
   logic       snap_open;
   logic       snap_arrived;
 
-  (* keep *) logic [2:0] result_take_core;  // two for the holding register, one for the toggle
+  (* keep *) logic [4:0] result_take_core;  // four for the holding register, one for the toggle
 
   assign core_ignore  = core_rst[1] || fab_state_sync;
   assign snap_open    = snap_req != snap_ack_seen;
@@ -164,7 +164,7 @@ module tical_packet (
         if (slot_start && !snap_open) begin
           snap_req <= !snap_req;
         end
-        if (result_take_core[2]) begin
+        if (result_take_core[4]) begin
           result_req <= !result_req;
         end
       end
@@ -175,20 +175,24 @@ module tical_packet (
     if (core_rst[1]) begin
       result_take_core <= '0;
     end else begin
-      result_take_core <= {3{res_valid && !fab_state_sync}};
+      result_take_core <= {5{res_valid && !fab_state_sync}};
     end
   end
 
   // The estimate is taken one cycle after res_valid, from the held result outputs.
   always_ff @(posedge clk) begin
     if (result_take_core[0]) begin
-      hold_gain  <= res_gain;
-      hold_flags <= res_flags;
-      hold_seq   <= res_seq;
+      hold_gain <= res_gain;
     end
     if (result_take_core[1]) begin
       hold_skew <= res_skew;
-      hold_bw   <= res_bw;
+    end
+    if (result_take_core[2]) begin
+      hold_bw <= res_bw;
+    end
+    if (result_take_core[3]) begin
+      hold_flags <= res_flags;
+      hold_seq   <= res_seq;
     end
   end
 
@@ -363,7 +367,7 @@ module tical_packet (
   logic       snap_event;
   logic       result_event;
 
-  (* keep *) logic [2:0] result_take_fab;  // two for the pending estimate, one for its control
+  (* keep *) logic [4:0] result_take_fab;  // four for the pending estimate, one for its control
 
   assign fab_ignore   = fab_rst_copy[1] || core_state_sync;
   assign snap_event   = !fab_ignore && snap_req_sync != snap_ack;
@@ -380,7 +384,7 @@ module tical_packet (
       result_take_fab <= '0;
     end else begin
       fab_hold        <= '0;
-      result_take_fab <= {3{result_event}};
+      result_take_fab <= {5{result_event}};
       if (core_state_sync) begin
         snap_ack   <= 1'b0;
         result_ack <= 1'b0;
@@ -421,13 +425,17 @@ module tical_packet (
 
   always_ff @(posedge fab_clk) begin
     if (result_take_fab[0]) begin
-      pend_gain  <= hold_gain;
-      pend_seq   <= hold_seq;
-      pend_flags <= {pend_valid && !est_start, hold_flags};
+      pend_gain <= hold_gain;
     end
     if (result_take_fab[1]) begin
       pend_skew <= hold_skew;
-      pend_bw   <= hold_bw;
+    end
+    if (result_take_fab[2]) begin
+      pend_bw <= hold_bw;
+    end
+    if (result_take_fab[3]) begin
+      pend_seq   <= hold_seq;
+      pend_flags <= {pend_valid && !est_start, hold_flags};
     end
     if (est_start) begin
       frozen_gain <= pend_gain;
@@ -439,7 +447,7 @@ module tical_packet (
   always_ff @(posedge fab_clk) begin
     if (fab_rst_copy[2]) begin
       reg_drops <= '0;
-    end else if (result_take_fab[2] && pend_valid && !est_start && reg_drops != 16'hFFFF) begin
+    end else if (result_take_fab[4] && pend_valid && !est_start && reg_drops != 16'hFFFF) begin
       reg_drops <= reg_drops + 16'd1;
     end
   end
@@ -476,7 +484,7 @@ module tical_packet (
         cfg_ready <= !resp_open;
       end
 
-      if (result_take_fab[2]) begin
+      if (result_take_fab[4]) begin
         pend_valid <= 1'b1;
       end else if (est_start) begin
         pend_valid <= 1'b0;

@@ -139,7 +139,7 @@ module tical_regress (
   assign b_sum_prod_next  = 36'(a_index_sum_s) * 36'(a_sum);
   assign b_ci_prod_next   = 36'(a_freq_s) * 36'(a_ci);
 
-  logic [1:0]             b_use;        // J1, next stage
+  (* keep *) logic [1:0] b_use;        // J1, next stage
   logic                   b_end;
   logic signed [35:0]     b_diff_prod;
   logic signed [35:0]     b_sum_prod;
@@ -239,7 +239,7 @@ module tical_regress (
   assign d_r2_wide = 44'(c_cr_low) + (44'(c_cr_high) <<< 8);
   assign d_t2_wide = 45'(c_sum_low) + (45'(c_sum_high) <<< 8);
 
-  logic [4:0]         d_use;  // S2, T2, R2, L2, next stage
+  (* keep *) logic [4:0] d_use;  // S2, T2, R2, L2, next stage
   logic               d_end;
   logic signed [27:0] d_q;
   logic signed [27:0] d_l2;

@@ -7,12 +7,16 @@ module tical_reset_tree #(
   output logic [COPIES-1:0] rst_out
 );
 
-  (* keep *) logic [COPIES-1:0] rst_copy;
+  // Yosys merges equal flops unless the flop cell itself carries keep, and
+  // only an attribute on the always_ff reaches the cell.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    logic rst_copy;
 
-  always_ff @(posedge clk) begin
-    rst_copy <= {COPIES{rst_in}};
+    (* keep *) always_ff @(posedge clk) begin
+      rst_copy <= rst_in;
+    end
+
+    assign rst_out[copy] = rst_copy;
   end
-
-  assign rst_out = rst_copy;
 
 endmodule

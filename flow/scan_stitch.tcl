@@ -381,6 +381,10 @@ namespace eval tical_scan {
   }
 }
 
+# A standalone run reads and writes its own database.
+if {[info exists ::env(TICAL_STITCH_ODB)]} {
+  read_db $::env(TICAL_STITCH_ODB)
+}
 if {[info exists ::env(TICAL_SCAN_MAP)]} {
   set scan_map $::env(TICAL_SCAN_MAP)
 } elseif {[info exists ::env(RESULTS_DIR)]} {
@@ -389,3 +393,6 @@ if {[info exists ::env(TICAL_SCAN_MAP)]} {
   set scan_map scan_chains.txt
 }
 tical_scan::stitch $scan_map
+if {[info exists ::env(TICAL_STITCH_OUT)]} {
+  write_db $::env(TICAL_STITCH_OUT)
+}

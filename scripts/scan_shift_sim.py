@@ -141,9 +141,27 @@ def mutate(netlist, chains, kind, out):
     return str(path)
 
 
+def table(name, values):
+    # Icarus takes no array parameters, so per-chain values are case functions.
+    cases = "".join(f"    {index}: return {value};\n" for index, value in enumerate(values))
+    return f"function automatic int {name}(input int chain);\n  case (chain)\n{cases}    default: return 0;\n  endcase\nendfunction"
+
+
+def write_netlist(odb, out):
+    netlist = out / "netlist.v"
+    script = out / "write_netlist.tcl"
+    script.write_text(f"read_db {Path(odb).resolve()}\nwrite_verilog {netlist}\n")
+    result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], capture_output=True, text=True)
+    if result.returncode != 0 or not netlist.exists():
+        fail(f"openroad could not write a netlist from {odb}:\n{result.stdout[-2000:]}")
+    return str(netlist)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flush every scan chain of a stitched gate netlist.")
-    parser.add_argument("--netlist", required=True, help="gate netlist written from the stitched database")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist", help="gate netlist written from the stitched database")
+    source.add_argument("--odb", help="stitched database, from which the netlist is written")
     parser.add_argument("--map", required=True, help="chain map written by flow/scan_stitch.tcl")
     parser.add_argument("--out", default=str(ROOT / "build/checks/scan"), help="work folder")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
@@ -154,6 +172,8 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     chains = read_map(args.map)
+    if args.odb:
+        args.netlist = write_netlist(args.odb, out)
     if args.mutate:
         args.netlist = mutate(args.netlist, chains, args.mutate, out)
     top, instances, ports = read_netlist(args.netlist)
@@ -197,8 +217,10 @@ def main():
             fail(f"the netlist's top {top} has no port {port}")
     lines = [f"// Written by scripts/scan_shift_sim.py from {args.map}.",
              "localparam int CHAINS = 16;",
-             "localparam int LENGTH [CHAINS] = '{" + ", ".join(str(chains[i]["length"]) for i in range(16)) + "};",
-             "localparam int INVERSIONS [CHAINS] = '{" + ", ".join(str(chains[i]["inversions"]) for i in range(16)) + "};",
+             f"localparam int LONGEST = {max(chains[i]['length'] for i in range(16))};",
+             table("chain_length", [chains[i]["length"] for i in range(16)]),
+             table("chain_inversions", [chains[i]["inversions"] for i in range(16)]),
+             table("chain_offset", [sum(chains[j]["length"] for j in range(i)) for i in range(16)]),
              f"localparam int FLOPS = {len(probes)};",
              "wire [FLOPS-1:0] probe;",
              f"{top} dut ("]

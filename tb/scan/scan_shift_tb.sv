@@ -12,23 +12,8 @@ module scan_shift_tb;
 
   localparam int FABRIC_CHAIN = 15;
 
-  function automatic int longest();
-    int result = 0;
-    for (int chain = 0; chain < CHAINS; chain++)
-      result = LENGTH[chain] > result ? LENGTH[chain] : result;
-    return result;
-  endfunction
-
-  localparam int LONGEST = longest();
   localparam int SEGMENT = LONGEST + 4;
   localparam int CYCLES = 4 * SEGMENT + LONGEST + 32;
-
-  function automatic int offset(input int chain);
-    int result = 0;
-    for (int earlier = 0; earlier < chain; earlier++)
-      result += LENGTH[earlier];
-    return result;
-  endfunction
 
   // STREAMS
   // A walking one, 0011 repeated with a phase that differs between chains,
@@ -58,7 +43,7 @@ module scan_shift_tb;
   // SHIFT AND COMPARE
   // At falling edge m the chain has taken bits 0 to m - 1 of its stream, so
   // flop j holds bit m - 1 - j inverted j + 1 times and scan_out shows bit
-  // m - LENGTH with the chain's inversions.
+  // m minus the chain length, with the chain's inversions.
   logic observed [CHAINS][CYCLES];
   int   out_misses [CHAINS];
   int   flop_misses = 0;
@@ -70,22 +55,22 @@ module scan_shift_tb;
       if ((chain == FABRIC_CHAIN) != fabric)
         continue;
       observed[chain][cycle] = scan_out[chain];
-      if (cycle >= LENGTH[chain]
-          && scan_out[chain] !== (stream(chain, cycle - LENGTH[chain]) ^ 1'(INVERSIONS[chain] & 1)))
+      if (cycle >= chain_length(chain)
+          && scan_out[chain] !== (stream(chain, cycle - chain_length(chain)) ^ 1'(chain_inversions(chain) & 1)))
         out_misses[chain]++;
-      for (int position = 0; position < LENGTH[chain]; position++) begin
+      for (int position = 0; position < chain_length(chain); position++) begin
         logic expected;
         if (cycle - 1 - position < 0)
           break;
         expected = stream(chain, cycle - 1 - position) ^ 1'((position + 1) & 1);
-        if (probe[offset(chain) + position] !== expected) begin
+        if (probe[chain_offset(chain) + position] !== expected) begin
           flop_misses++;
-          if (!flagged[offset(chain) + position]) begin
-            flagged[offset(chain) + position] = 1;
+          if (!flagged[chain_offset(chain) + position]) begin
+            flagged[chain_offset(chain) + position] = 1;
             wrong_flops++;
             if (wrong_flops <= 20)
               $display("SCAN flop chain %0d position %0d holds %b at cycle %0d, expected %b",
-                       chain, position, probe[offset(chain) + position], cycle, expected);
+                       chain, position, probe[chain_offset(chain) + position], cycle, expected);
           end
         end
       end
@@ -116,17 +101,21 @@ module scan_shift_tb;
   // A chain that fails is matched against every delay and parity, so the
   // message gives the length and inversion that the netlist really has.
   initial begin
-    int failed = 0;
+    int failed;
+    int found;
+    int parity;
+    bit same;
+    failed = 0;
     wait (core_done && fabric_done);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int found = -1;
-      int parity = 0;
       if (out_misses[chain] == 0)
         continue;
       failed++;
+      found = -1;
+      parity = 0;
       for (int delay = 1; delay < CYCLES - 16 && found < 0; delay++)
         for (int flip = 0; flip < 2 && found < 0; flip++) begin
-          bit same = 1;
+          same = 1;
           for (int cycle = delay; cycle < CYCLES && same; cycle++)
             same = observed[chain][cycle] === (stream(chain, cycle - delay) ^ 1'(flip));
           if (same) begin
@@ -136,13 +125,13 @@ module scan_shift_tb;
         end
       if (found < 0)
         $display("SCAN chain %0d: scan_out missed %0d cycles, and no length or parity explains it (expected %0d flops, %0d inversions)",
-                 chain, out_misses[chain], LENGTH[chain], INVERSIONS[chain]);
+                 chain, out_misses[chain], chain_length(chain), chain_inversions(chain));
       else
         $display("SCAN chain %0d: scan_out follows scan_in by %0d cycles%s, but the map gives %0d flops with %0d inversions",
-                 chain, found, parity ? ", inverted" : "", LENGTH[chain], INVERSIONS[chain]);
+                 chain, found, parity ? ", inverted" : "", chain_length(chain), chain_inversions(chain));
     end
     $display("SCAN %0d chains, %0d flops, %0d cycles a clock, %0d chains wrong at scan_out, %0d flops wrong in %0d samples",
-             CHAINS, offset(CHAINS), CYCLES, failed, wrong_flops, flop_misses);
+             CHAINS, FLOPS, CYCLES, failed, wrong_flops, flop_misses);
     if (failed == 0 && flop_misses == 0)
       $display("SCAN RESULT PASS");
     else

@@ -72,7 +72,6 @@ module tical_capture #(
   logic [7:0] phase;
   logic       slot_taken;
   logic       read_current;              // bank read in this slot
-  (* keep *) logic [3:0] read_select;    // 48 read mux sinks a copy
 
   assign bank_release = slot_taken & (phase == 8'd248);
 
@@ -125,7 +124,6 @@ module tical_capture #(
   always_ff @(posedge clk) begin
     if (slot_decide) begin
       read_current <= read_bank;
-      read_select <= {4{read_bank}};
     end
   end
 
@@ -195,9 +193,19 @@ module tical_capture #(
     .gclk        (row_clk)
   );
 
+  // The bank select and the pair select are cloned, one copy for each 48 bits
+  // of the read register and each six bits of the pair.
   for (genvar part = 0; part < 4; part++) begin : g_row_mux
+    logic read_select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (slot_decide) begin
+        read_select <= read_bank;
+      end
+    end
+
     always_ff @(posedge row_clk) begin
-      if (read_select[part]) begin
+      if (read_select) begin
         row_data[48*part +: 48] <= bank_rdata[1][48*part +: 48];
       end else begin
         row_data[48*part +: 48] <= bank_rdata[0][48*part +: 48];
@@ -206,15 +214,15 @@ module tical_capture #(
   end
 
   // SAMPLE PAIRS
-  (* keep *) logic [2:0] pair_select [4];  // six pair bits a copy
-  logic [7:0][23:0] row_pairs;
-
-  assign row_pairs = row_data;
-
   for (genvar part = 0; part < 4; part++) begin : g_pair_mux
+    logic [2:0] pair_select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      pair_select <= phase[2:0] - 3'd1;
+    end
+
     always_ff @(posedge clk) begin
-      pair_select[part] <= phase[2:0] - 3'd1;
-      sample_pair[6*part +: 6] <= row_pairs[pair_select[part]][6*part +: 6];
+      sample_pair[6*part +: 6] <= row_data[24*pair_select + 6*part +: 6];
     end
   end
 

@@ -136,7 +136,6 @@ module tical_specbuf (
   logic [6:0] access_word;
   logic [6:0] data_word;
   logic       access_bank;
-  (* keep *) logic [1:0] data_bank;    // 32 data bits a copy
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -152,7 +151,6 @@ module tical_specbuf (
     access_word <= read_word;
     access_bank <= read_bank;
     data_word <= access_word;
-    data_bank <= {2{access_bank}};
   end
 
   always_ff @(posedge clk) begin
@@ -165,10 +163,20 @@ module tical_specbuf (
     end
   end
 
+  // The bank select and the load enable are cloned, one copy for each 32
+  // data bits.
   for (genvar part = 0; part < 2; part++) begin : g_read_mux
+    logic data_bank;
+    logic data_load;
+
+    (* keep *) always_ff @(posedge clk) begin
+      data_bank <= access_bank;
+      data_load <= access_valid;
+    end
+
     always_ff @(posedge clk) begin
-      if (data_valid) begin
-        if (data_bank[part]) begin
+      if (data_load) begin
+        if (data_bank) begin
           rd_data[32*part +: 32] <= bank_rdata[1][32*part +: 32];
         end else begin
           rd_data[32*part +: 32] <= bank_rdata[0][32*part +: 32];

@@ -65,11 +65,42 @@ module tical_xspec (
     .gclk        (pipe_clk)
   );
 
-  // INPUT COPIES
-  // The cross products and the powers take separate copies of the pair, so
-  // that no input bit drives more than 48 partial-product gates.
-  (* keep *) logic [63:0] pair_cross;
-  (* keep *) logic [63:0] pair_power;
+  // INPUT REGISTERS
+  // Each of the eight products (CR, CI, PA, PB, two each) registers its own
+  // multiplicand and Booth digits, so that no register drives more than 48
+  // partial-product gates. The copies are kept apart by keep on the flops.
+  // Pair parts by product, two bits each, product 0 at the right:
+  // 0 A.re, 1 A.im, 2 B.re, 3 B.im
+  localparam logic [15:0] X_PART = 16'b11_10_01_00_01_00_01_00;
+  localparam logic [15:0] Y_PART = 16'b11_10_01_00_10_11_11_10;
+  localparam logic [7:0]  NEGATE = 8'b0000_0010;
+
+  for (genvar term = 0; term < 8; term++) begin : g_term
+    logic [7:0]  one_next;
+    logic [7:0]  two_next;
+    logic [7:0]  negative_next;
+    logic [15:0] x;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+
+    tical_xspec_booth #(
+      .NEGATE (NEGATE[term])
+    ) u_booth (
+      .y        (rd_data[16*Y_PART[2*term +: 2] +: 16]),
+      .one      (one_next),
+      .two      (two_next),
+      .negative (negative_next)
+    );
+
+    (* keep *) always_ff @(posedge clk) begin
+      x <= rd_data[16*X_PART[2*term +: 2] +: 16];
+      one <= one_next;
+      two <= two_next;
+      negative <= negative_next;
+    end
+  end
+
   logic [6:0] addr0;
   logic       first0;
   logic       last0;
@@ -79,8 +110,6 @@ module tical_xspec (
   logic [6:0] kmax0;
 
   always_ff @(posedge clk) begin
-    pair_cross <= rd_data;
-    pair_power <= rd_data;
     addr0 <= rd_addr;
     first0 <= rd_first;
     last0 <= rd_last;
@@ -91,36 +120,26 @@ module tical_xspec (
   end
 
   // PARTIAL PRODUCTS
-  // Each 16 x 16 product is split by the second factor's upper (signed) and
-  // lower (unsigned) byte, and the four halves of each quantity meet in the
-  // next stage.
-  logic signed [15:0] a_re_cross;
-  logic signed [15:0] a_im_cross;
-  logic signed [15:0] b_re_cross;
-  logic signed [15:0] b_im_cross;
-  logic signed [15:0] a_re_power;
-  logic signed [15:0] a_im_power;
-  logic signed [15:0] b_re_power;
-  logic signed [15:0] b_im_power;
+  logic [32:0] tree_sum [4];
+  logic [32:0] tree_carry [4];
 
-  assign a_re_cross = pair_cross[15:0];
-  assign a_im_cross = pair_cross[31:16];
-  assign b_re_cross = pair_cross[47:32];
-  assign b_im_cross = pair_cross[63:48];
-  assign a_re_power = pair_power[15:0];
-  assign a_im_power = pair_power[31:16];
-  assign b_re_power = pair_power[47:32];
-  assign b_im_power = pair_power[63:48];
+  for (genvar quantity = 0; quantity < 4; quantity++) begin : g_product
+    tical_xspec_product u_product (
+      .x1        (g_term[2*quantity].x),
+      .one1      (g_term[2*quantity].one),
+      .two1      (g_term[2*quantity].two),
+      .negative1 (g_term[2*quantity].negative),
+      .x2        (g_term[2*quantity+1].x),
+      .one2      (g_term[2*quantity+1].one),
+      .two2      (g_term[2*quantity+1].two),
+      .negative2 (g_term[2*quantity+1].negative),
+      .sum       (tree_sum[quantity]),
+      .carry     (tree_carry[quantity])
+    );
+  end
 
-  function automatic logic signed [23:0] upper_part(logic signed [15:0] x, logic signed [7:0] y_upper);
-    return x * y_upper;
-  endfunction
-
-  function automatic logic signed [23:0] lower_part(logic signed [15:0] x, logic [7:0] y_lower);
-    return x * $signed({1'b0, y_lower});
-  endfunction
-
-  logic signed [23:0] part1 [4][4];    // quantity, term
+  logic [32:0] sum1 [4];
+  logic [32:0] carry1 [4];
   logic [6:0] addr1;
   logic       first1;
   logic       last1;
@@ -130,22 +149,10 @@ module tical_xspec (
   logic [6:0] kmax1;
 
   always_ff @(posedge pipe_clk) begin
-    part1[0][0] <= upper_part(a_re_cross, b_re_cross[15:8]);
-    part1[0][1] <= lower_part(a_re_cross, b_re_cross[7:0]);
-    part1[0][2] <= upper_part(a_im_cross, b_im_cross[15:8]);
-    part1[0][3] <= lower_part(a_im_cross, b_im_cross[7:0]);
-    part1[1][0] <= upper_part(a_re_cross, b_im_cross[15:8]);
-    part1[1][1] <= lower_part(a_re_cross, b_im_cross[7:0]);
-    part1[1][2] <= upper_part(a_im_cross, b_re_cross[15:8]);
-    part1[1][3] <= lower_part(a_im_cross, b_re_cross[7:0]);
-    part1[2][0] <= upper_part(a_re_power, a_re_power[15:8]);
-    part1[2][1] <= lower_part(a_re_power, a_re_power[7:0]);
-    part1[2][2] <= upper_part(a_im_power, a_im_power[15:8]);
-    part1[2][3] <= lower_part(a_im_power, a_im_power[7:0]);
-    part1[3][0] <= upper_part(b_re_power, b_re_power[15:8]);
-    part1[3][1] <= lower_part(b_re_power, b_re_power[7:0]);
-    part1[3][2] <= upper_part(b_im_power, b_im_power[15:8]);
-    part1[3][3] <= lower_part(b_im_power, b_im_power[7:0]);
+    for (int quantity = 0; quantity < 4; quantity++) begin
+      sum1[quantity] <= tree_sum[quantity];
+      carry1[quantity] <= tree_carry[quantity];
+    end
     addr1 <= addr0;
     first1 <= first0;
     last1 <= last0;
@@ -156,43 +163,51 @@ module tical_xspec (
   end
 
   // PRODUCT ROUNDING
-  logic signed [32:0] exact [4];
-  logic signed [21:0] rounded [4];
+  logic [20:0]        rounded [4];
   logic [3:0]         product_sat;
   logic signed [19:0] product2 [4];
   logic [3:0]         product_sat2;
   logic [6:0] addr2;
-  (* keep *) logic [3:0] first2;     // 27 accumulator mux sinks a copy
   logic       last2;
   logic       sat2;
   logic       end2;
   logic [6:0] kmin2;
   logic [6:0] kmax2;
 
+  // The low twelve bits are added apart, and the upper sum is formed for all
+  // three carry-ins they can give, so the round-half-even decision costs only
+  // a select. Every exact value lies in [-2^31, 2^31], so the upper sum is
+  // taken modulo 2^21.
   for (genvar quantity = 0; quantity < 4; quantity++) begin : g_round
-    logic signed [32:0] upper_sum;
-    logic signed [32:0] lower_sum;
-    logic               round_up;
+    logic [12:0] low;
+    logic        low_carry;
+    logic        quotient_odd;
+    logic        round_up;
+    logic [20:0] upper [3];
 
-    // CR subtracts the imaginary product, the other three add
-    if (quantity == 0) begin : g_difference
-      assign upper_sum = 33'(part1[quantity][0]) - 33'(part1[quantity][2]);
-      assign lower_sum = 33'(part1[quantity][1]) - 33'(part1[quantity][3]);
-    end else begin : g_sum
-      assign upper_sum = 33'(part1[quantity][0]) + 33'(part1[quantity][2]);
-      assign lower_sum = 33'(part1[quantity][1]) + 33'(part1[quantity][3]);
+    assign low = {1'b0, sum1[quantity][11:0]} + {1'b0, carry1[quantity][11:0]};
+    assign low_carry = low[12];
+    assign quotient_odd = sum1[quantity][12] ^ carry1[quantity][12] ^ low_carry;
+    assign round_up = low[11] & ((|low[10:0]) | quotient_odd);
+
+    for (genvar increment = 0; increment < 3; increment++) begin : g_upper
+      assign upper[increment] = sum1[quantity][32:12] + carry1[quantity][32:12] + 21'(increment);
     end
 
-    assign exact[quantity] = (upper_sum <<< 8) + lower_sum;
-    assign round_up = exact[quantity][11] & ((|exact[quantity][10:0]) | exact[quantity][12]);
-    assign rounded[quantity] = $signed(exact[quantity][32:12]) + $signed({21'd0, round_up});
-    assign product_sat[quantity] = (rounded[quantity][21:19] != {3{rounded[quantity][19]}});
+    always_comb begin
+      case ({low_carry, round_up})
+        2'b00: rounded[quantity] = upper[0];
+        2'b11: rounded[quantity] = upper[2];
+        default: rounded[quantity] = upper[1];
+      endcase
+    end
+    assign product_sat[quantity] = (rounded[quantity][20] != rounded[quantity][19]);
 
     always_ff @(posedge pipe_clk) begin
       product_sat2[quantity] <= product_sat[quantity];
       if (!product_sat[quantity]) begin
         product2[quantity] <= rounded[quantity][19:0];
-      end else if (rounded[quantity][21]) begin
+      end else if (rounded[quantity][20]) begin
         product2[quantity] <= 20'sh80000;
       end else begin
         product2[quantity] <= 20'sh7ffff;
@@ -202,7 +217,6 @@ module tical_xspec (
 
   always_ff @(posedge pipe_clk) begin
     addr2 <= addr1;
-    first2 <= {4{first1}};
     last2 <= last1;
     sat2 <= sat1;
     end2 <= end1;
@@ -246,27 +260,26 @@ module tical_xspec (
   end
 
   for (genvar quantity = 0; quantity < 4; quantity++) begin : g_accumulate
+    logic               first2;
     logic signed [27:0] total;
 
-    assign total = (first2[quantity] ? 28'sd0 : 28'(signed'(acc_old[quantity]))) + 28'(product2[quantity]);
+    (* keep *) always_ff @(posedge pipe_clk) begin
+      first2 <= first1;
+    end
+
+    assign total = (first2 ? 28'sd0 : 28'(signed'(acc_old[quantity]))) + 28'(product2[quantity]);
     assign acc_sat[quantity] = (total[27] != total[26]);
 
-    always_comb begin
-      if (!acc_sat[quantity]) begin
-        acc_new[quantity] = total[26:0];
-      end else if (total[27]) begin
-        acc_new[quantity] = 27'h4000000;
-      end else begin
-        acc_new[quantity] = 27'h3ffffff;
-      end
-    end
+    assign acc_new[quantity] = !acc_sat[quantity] ? total[26:0]
+                             : total[27] ? 27'h4000000
+                             : 27'h3ffffff;
   end
 
   // WINDOW SATURATION
   logic window_sat;
   logic window_sat_next;
 
-  assign window_sat_next = ((first2[0] & (addr2 == 7'd1)) ? 1'b0 : window_sat)
+  assign window_sat_next = ((g_accumulate[0].first2 & (addr2 == 7'd1)) ? 1'b0 : window_sat)
                          | sat2 | (|product_sat2) | (|acc_sat);
 
   always_ff @(posedge clk) begin

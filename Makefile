@@ -1,0 +1,74 @@
+FLOW_HOME ?= /opt/orfs/flow
+VARIANT ?= base
+WORK := $(CURDIR)/build/flow/$(VARIANT)
+RESULTS := $(WORK)/results/asap7/tical/base
+LOGS := $(WORK)/logs/asap7/tical/base
+REPORTS := $(WORK)/reports/asap7/tical/base
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+PLACED ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
+
+# The platform sets DONT_USE_CELLS itself, so the list is given here. DFFHQx4
+# has no scan twin, and SDF and ICG cells come only from scan and the RTL.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	TICAL_ROOT=$(CURDIR) \
+	WORK_HOME=$(WORK) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place global-place ci-flow ci-check check-floorplan report-place early clean
+
+synth:
+	$(ORFS) synth
+
+$(WORK)/floorplan/outline.mk: $(RESULTS)/1_synth.odb flow/floorplan.py
+	openroad -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(WORK)/floorplan
+
+floorplan: synth
+	$(MAKE) --no-print-directory $(WORK)/floorplan/outline.mk
+	$(ORFS) floorplan
+
+global-place: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place: floorplan
+	$(ORFS) place
+
+$(WORK)/%.def: $(RESULTS)/%.odb
+	openroad -exit -no_init -python flow/write_def.py $< $@
+
+check-floorplan: $(WORK)/1_synth.def
+	$(MAKE) --no-print-directory $(WORK)/$(basename $(notdir $(PLACED))).def
+	python3 scripts/check_floorplan.py --synth $(WORK)/1_synth.def \
+		--placed $(WORK)/$(basename $(notdir $(PLACED))).def --config flow/config.mk
+
+ci-flow:
+	/usr/bin/time -f "ci-flow synthesis %e s" $(MAKE) --no-print-directory synth
+	/usr/bin/time -f "ci-flow floorplan %e s" $(MAKE) --no-print-directory floorplan
+	/usr/bin/time -f "ci-flow global placement %e s" $(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory ci-check
+
+ci-check:
+	rm -f $(WORK)/ci_check.status
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
+		TICAL_CHECK_ODB=$(CHECK_ODB) TICAL_CHECK_LOG=$(WORK)/ci_check
+	awk '/^tical: reading constraints/ {on = 1} /^tical: constraints read/ {on = 0} on && /WARNING|Warning|ERROR|Error/' \
+		$(LOGS)/ci_check.log > $(WORK)/ci_check.sdc
+	@if [ -s $(WORK)/ci_check.sdc ]; then echo "ci-flow: the SDC read gave warnings"; cat $(WORK)/ci_check.sdc; exit 1; fi
+	@cat $(WORK)/ci_check.status
+	@grep -qx pass $(WORK)/ci_check.status
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(CHECK_ODB)
+
+report-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+		TICAL_REPORT_ODB=$(PLACED)
+
+early:
+	signoff run signoff/tical.toml --early $(PLACED) --out build/flow/early
+
+clean:
+	rm -rf $(WORK)
+
+-include mk/*.mk

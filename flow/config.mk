@@ -1,0 +1,61 @@
+TICAL_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+TICAL_WORK ?= $(WORK_HOME)
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = tical
+export DESIGN_NICKNAME = tical
+export VERILOG_FILES ?= $(sort $(wildcard $(TICAL_ROOT)/rtl/*.sv))
+export SDC_FILE = $(TICAL_ROOT)/constraints/tical_func.sdc
+export TICAL_FLOW_SDC = $(SDC_FILE)
+export TICAL_SCAN_FREE = 1
+
+MACRO_LEF = $(PLATFORM_DIR)/lef
+MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM
+MACROS = fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(MACRO_LEF)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_LIB)/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner, and repair sees the slow and fast corners.
+# The SRAMs have a typical view only, read at both.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(TICAL_ROOT)/flow/synth_keep.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# FLOORPLAN
+-include $(TICAL_WORK)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(TICAL_WORK)/floorplan/macros.tcl
+export POST_FLOORPLAN_TCL = $(TICAL_ROOT)/flow/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TICAL_ROOT)/flow/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(TICAL_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TICAL_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+# Port budgets follow the built tree, so the SDC is read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TICAL_ROOT)/flow/post_cts.tcl

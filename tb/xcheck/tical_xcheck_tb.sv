@@ -122,7 +122,8 @@ module tical_xcheck_tb;
 
   initial begin
     #20us;
-    $fatal(1, "XCHECK FAIL: time-out at %0t ps, cfg_ready is %b", $time, cfg_ready);
+    $fatal(1, "XCHECK FAIL: time-out at %0t ps with cfg_ready %b, after %0d samples of a control output were X or Z",
+           $time, cfg_ready, misses);
   end
 
   // STIMULUS

@@ -27,7 +27,7 @@ module tical_fft (
   // PIPELINE SCHEDULE
   // Cycle 0 is the first cycle of a slot at the input register. The constants
   // give the cycle at which word 0 of the frame is at each unit's input.
-  localparam int START_BF1 = 2;
+  localparam int START_BF1 = 3;
   localparam int START_BF2 = START_BF1 + 128 + 1;
   localparam int START_TW1 = START_BF2 + 64 + 1;
   localparam int START_BF3 = START_TW1 + 2;

@@ -38,19 +38,16 @@ module tical_fft_bf #(
   end
 
   // ROUNDING
-  function automatic logic [16:0] round16(input logic signed [16:0] value, input logic shift);
-    logic signed [17:0] biased;
-    logic signed [16:0] shifted;
-    logic overflow;
-    biased = {value[16], value} + {17'd0, shift};
-    if (shift) begin
-      shifted = biased[17:1];
-      shifted[0] = biased[1] & biased[0];
-    end else begin
-      shifted = biased[16:0];
-    end
-    overflow = shifted[16] != shifted[15];
-    if (overflow) begin
+  // With the scale bit set, rhe(v, 1) is v / 2 plus one when bits 1 and 0
+  // of v are both set, so a short increment follows the add.
+  function automatic logic [16:0] round16(input logic [16:0] value, input logic shift);
+    logic [16:0] halved;
+    logic [16:0] shifted;
+    logic clipped;
+    halved = {value[16], value[16:1]} + {16'd0, value[1] & value[0]};
+    shifted = shift ? halved : value;
+    clipped = shifted[16] != shifted[15];
+    if (clipped) begin
       round16 = {1'b1, shifted[16], {15{~shifted[16]}}};
     end else begin
       round16 = {1'b0, shifted[15:0]};

@@ -107,7 +107,6 @@ module tical_fft_input (
   logic [13:0] table_cos [2];
   logic [13:0] table_sin [2];
   logic [13:0] coefficient [2];
-  logic [23:0] pair_window;
 
   assign angle[0] = {index_in, 1'b0};
   assign angle[1] = {index_in, 1'b1};
@@ -132,41 +131,106 @@ module tical_fft_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pair_window <= pair_in;
+  // SAMPLE DIGITS
+  // The samples are held as Booth digits for the window multiply.
+  logic [5:0] digit_negative [2];
+  logic [5:0] digit_double [2];
+  logic [5:0] digit_single [2];
+  logic [5:0] sample_negative [2];
+  logic [5:0] sample_double [2];
+  logic [5:0] sample_single [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_sample
+    tical_fft_booth #(
+      .DIGITS (6)
+    ) u_booth (
+      .value    (pair_in[12 * i +: 12]),
+      .negative (digit_negative[i]),
+      .double   (digit_double[i]),
+      .single   (digit_single[i])
+    );
+
+    always_ff @(posedge clk) begin
+      sample_negative[i] <= digit_negative[i];
+      sample_double[i] <= digit_double[i];
+      sample_single[i] <= digit_single[i];
+    end
   end
 
   // WINDOW MULTIPLY
-  function automatic logic [16:0] window16(input logic signed [11:0] sample, input logic [13:0] weight);
-    logic signed [26:0] biased;
-    logic signed [17:0] shifted;
-    logic overflow;
-    biased = 27'(sample * signed'({1'b0, weight})) + 27'sd256;
+  // x h + 256 is formed in carry-save form, and the next stage adds, rounds
+  // and saturates.
+  localparam int WIDTH = 27;
+
+  logic [WIDTH-1:0] window_sum [2];
+  logic [WIDTH-1:0] window_carry [2];
+  logic [16:0] windowed [2];
+  logic overflow;
+  logic overflow_first;
+
+  function automatic logic [16:0] window16(input logic [WIDTH-1:0] biased);
+    logic [17:0] shifted;
+    logic clipped;
     shifted = biased[26:9];
     shifted[0] = shifted[0] & (biased[8:0] != 9'd0);
-    overflow = (shifted[17:15] != 3'b000) && (shifted[17:15] != 3'b111);
-    if (overflow) begin
+    clipped = (shifted[17:15] != 3'b000) && (shifted[17:15] != 3'b111);
+    if (clipped) begin
       window16 = {1'b1, shifted[17], {15{~shifted[17]}}};
     end else begin
       window16 = {1'b0, shifted[15:0]};
     end
   endfunction
 
-  logic [16:0] windowed_re;
-  logic [16:0] windowed_im;
-  logic overflow;
-  logic overflow_first;
+  for (genvar i = 0; i < 2; i++) begin : g_multiply
+    logic [WIDTH-1:0] rows [7];
+    logic [WIDTH-1:0] addend [7];
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
 
-  assign windowed_re = window16(pair_window[11:0], coefficient[0]);
-  assign windowed_im = window16(pair_window[23:12], coefficient[1]);
+    tical_fft_booth_rows #(
+      .WIDTH  (15),
+      .DIGITS (6),
+      .OUT    (WIDTH)
+    ) u_rows (
+      .multiplicand ({1'b0, coefficient[i]}),
+      .negative     (sample_negative[i]),
+      .double       (sample_double[i]),
+      .single       (sample_single[i]),
+      .rows         (rows)
+    );
+
+    for (genvar row = 0; row < 7; row++) begin : g_addend
+      if (row == 6) begin : g_constant
+        assign addend[row] = rows[row] | WIDTH'(256);
+      end else begin : g_product
+        assign addend[row] = rows[row];
+      end
+    end
+
+    tical_fft_csa #(
+      .ROWS  (7),
+      .WIDTH (WIDTH)
+    ) u_csa (
+      .addend (addend),
+      .sum    (sum),
+      .carry  (carry)
+    );
+
+    always_ff @(posedge gclk) begin
+      window_sum[i] <= sum;
+      window_carry[i] <= carry;
+    end
+
+    assign windowed[i] = window16(window_sum[i] + window_carry[i]);
+  end
 
   always_ff @(posedge gclk) begin
-    data_out <= {windowed_im[15:0], windowed_re[15:0]};
-    overflow <= windowed_re[16] | windowed_im[16];
+    data_out <= {windowed[1][15:0], windowed[0][15:0]};
+    overflow <= windowed[0][16] | windowed[1][16];
   end
 
   always_ff @(posedge clk) begin
-    overflow_first <= position == 8'd1;
+    overflow_first <= position == 8'd2;
   end
 
   tical_fft_sat u_sat (

@@ -103,10 +103,10 @@ module tical_fft_split (
   logic signed [15:0] a_im;
   logic signed [15:0] b_re;
   logic signed [15:0] b_im;
-  logic signed [16:0] even_re;
-  logic signed [16:0] even_im;
-  logic signed [16:0] odd_re;
-  logic signed [16:0] odd_im;
+  logic [16:0] even_re;
+  logic [16:0] even_im;
+  logic [16:0] odd_re;
+  logic [16:0] odd_im;
 
   assign a_re = swap[0] ? popped[15:0] : data_in[15:0];
   assign a_im = swap[0] ? popped[31:16] : data_in[31:16];
@@ -121,13 +121,19 @@ module tical_fft_split (
   end
 
   // TWIDDLE W512^k
-  // k is 1 to 127, so only octants 0 and 1 occur and both parts are
-  // taken as magnitudes, cos and sin.
+  // k is 1 to 127, so only octants 0 and 1 occur and both parts are taken
+  // as magnitudes, cos and sin. The register holds their Booth digits.
   logic [6:0] table_index;
   logic [13:0] table_cos;
   logic [13:0] table_sin;
-  logic signed [13:0] twiddle_cos;
-  logic signed [13:0] twiddle_sin;
+  logic [13:0] cos_value;
+  logic [13:0] sin_value;
+  logic [6:0] cos_negative;
+  logic [6:0] cos_double;
+  logic [6:0] cos_single;
+  logic [6:0] sin_negative;
+  logic [6:0] sin_double;
+  logic [6:0] sin_single;
 
   assign table_index = index_now[6] ? 7'd0 - index_now : index_now;
 
@@ -137,83 +143,188 @@ module tical_fft_split (
     .sin_value (table_sin)
   );
 
+  assign cos_value = index_now[6] ? table_sin : table_cos;
+  assign sin_value = index_now[6] ? table_cos : table_sin;
+
+  tical_fft_booth u_booth_cos (
+    .value    (cos_value),
+    .negative (cos_negative),
+    .double   (cos_double),
+    .single   (cos_single)
+  );
+
+  tical_fft_booth u_booth_sin (
+    .value    (sin_value),
+    .negative (sin_negative),
+    .double   (sin_double),
+    .single   (sin_single)
+  );
+
+  logic [6:0] c_negative;
+  logic [6:0] c_double;
+  logic [6:0] c_single;
+  logic [6:0] s_negative;
+  logic [6:0] s_double;
+  logic [6:0] s_single;
+
   always_ff @(posedge gclk) begin
-    twiddle_cos <= index_now[6] ? table_sin : table_cos;
-    twiddle_sin <= index_now[6] ? table_cos : table_sin;
+    c_negative <= cos_negative;
+    c_double <= cos_double;
+    c_single <= cos_single;
+    s_negative <= sin_negative;
+    s_double <= sin_double;
+    s_single <= sin_single;
   end
 
   // PRODUCT P = W512^k O, EXACT
-  // P.re = O.re cos + O.im sin and P.im = O.im cos - O.re sin, each kept as
-  // an upper and a lower partial sum of the split twiddle.
-  logic signed [6:0] cos_high;
-  logic signed [6:0] sin_high;
-  logic signed [7:0] cos_low;
-  logic signed [7:0] sin_low;
-  logic signed [24:0] pre_high;
-  logic signed [24:0] pre_low;
-  logic signed [24:0] pim_high;
-  logic signed [24:0] pim_low;
-  logic signed [16:0] delayed_re;
-  logic signed [16:0] delayed_im;
+  // P.re = O.re cos + O.im sin and P.im = O.im cos - O.re sin, each left in
+  // carry-save form for the bins.
+  localparam int WIDTH = 32;
 
-  assign cos_high = twiddle_cos[13:7];
-  assign sin_high = twiddle_sin[13:7];
-  assign cos_low = {1'b0, twiddle_cos[6:0]};
-  assign sin_low = {1'b0, twiddle_sin[6:0]};
+  logic [WIDTH-1:0] rows_rc [8];
+  logic [WIDTH-1:0] rows_is [8];
+  logic [WIDTH-1:0] rows_ic [8];
+  logic [WIDTH-1:0] rows_rs [8];
+  logic [WIDTH-1:0] pre_rows [16];
+  logic [WIDTH-1:0] pim_rows [16];
+  logic [WIDTH-1:0] pre_sum;
+  logic [WIDTH-1:0] pre_carry;
+  logic [WIDTH-1:0] pim_sum;
+  logic [WIDTH-1:0] pim_carry;
+
+  tical_fft_booth_rows #(
+    .WIDTH  (17),
+    .DIGITS (7),
+    .OUT    (WIDTH)
+  ) u_rows_rc (
+    .multiplicand (odd_re),
+    .negative     (c_negative),
+    .double       (c_double),
+    .single       (c_single),
+    .rows         (rows_rc)
+  );
+
+  tical_fft_booth_rows #(
+    .WIDTH  (17),
+    .DIGITS (7),
+    .OUT    (WIDTH)
+  ) u_rows_is (
+    .multiplicand (odd_im),
+    .negative     (s_negative),
+    .double       (s_double),
+    .single       (s_single),
+    .rows         (rows_is)
+  );
+
+  tical_fft_booth_rows #(
+    .WIDTH  (17),
+    .DIGITS (7),
+    .OUT    (WIDTH)
+  ) u_rows_ic (
+    .multiplicand (odd_im),
+    .negative     (c_negative),
+    .double       (c_double),
+    .single       (c_single),
+    .rows         (rows_ic)
+  );
+
+  tical_fft_booth_rows #(
+    .WIDTH  (17),
+    .DIGITS (7),
+    .OUT    (WIDTH)
+  ) u_rows_rs (
+    .multiplicand (odd_re),
+    .negative     (~s_negative),
+    .double       (s_double),
+    .single       (s_single),
+    .rows         (rows_rs)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_rows
+    assign pre_rows[i] = rows_rc[i];
+    assign pre_rows[8 + i] = rows_is[i];
+    assign pim_rows[i] = rows_ic[i];
+    assign pim_rows[8 + i] = rows_rs[i];
+  end
+
+  tical_fft_csa #(
+    .ROWS  (16),
+    .WIDTH (WIDTH)
+  ) u_csa_pre (
+    .addend (pre_rows),
+    .sum    (pre_sum),
+    .carry  (pre_carry)
+  );
+
+  tical_fft_csa #(
+    .ROWS  (16),
+    .WIDTH (WIDTH)
+  ) u_csa_pim (
+    .addend (pim_rows),
+    .sum    (pim_sum),
+    .carry  (pim_carry)
+  );
+
+  logic [WIDTH-1:0] pre_sum_reg;
+  logic [WIDTH-1:0] pre_carry_reg;
+  logic [WIDTH-1:0] pim_sum_reg;
+  logic [WIDTH-1:0] pim_carry_reg;
+  logic [16:0] delayed_re;
+  logic [16:0] delayed_im;
 
   always_ff @(posedge gclk) begin
-    pre_high <= 25'(odd_re * cos_high) + 25'(odd_im * sin_high);
-    pre_low <= 25'(odd_re * cos_low) + 25'(odd_im * sin_low);
-    pim_high <= 25'(odd_im * cos_high) - 25'(odd_re * sin_high);
-    pim_low <= 25'(odd_im * cos_low) - 25'(odd_re * sin_low);
+    pre_sum_reg <= pre_sum;
+    pre_carry_reg <= pre_carry;
+    pim_sum_reg <= pim_sum;
+    pim_carry_reg <= pim_carry;
     delayed_re <= even_re;
     delayed_im <= even_im;
   end
 
   // BINS
   // X(k) = (4096 E - j P) / 2 and X(256 - k) = (4096 conj(E) - j conj(P)) / 2,
-  // rounded by 13 + s9 bits.
-  function automatic logic [16:0] bin16(input logic signed [31:0] value, input logic shift);
-    logic signed [31:0] biased;
-    logic signed [18:0] shifted;
+  // rounded by 13 + s9 bits. The sums are taken modulo 2^32, which holds
+  // every value that occurs.
+  function automatic logic [16:0] bin16(input logic [WIDTH-1:0] biased, input logic shift);
+    logic [18:0] shifted;
     logic tie;
-    logic overflow;
-    biased = value + (shift ? 32'sd8192 : 32'sd4096);
+    logic clipped;
     if (shift) begin
-      shifted = 19'(biased >>> 14);
+      shifted = {biased[31], biased[31:14]};
       tie = biased[13:0] == 14'd0;
     end else begin
-      shifted = 19'(biased >>> 13);
+      shifted = biased[31:13];
       tie = biased[12:0] == 13'd0;
     end
     shifted[0] = shifted[0] & !tie;
-    overflow = (shifted[18:15] != 4'b0000) && (shifted[18:15] != 4'b1111);
-    if (overflow) begin
+    clipped = (shifted[18:15] != 4'b0000) && (shifted[18:15] != 4'b1111);
+    if (clipped) begin
       bin16 = {1'b1, shifted[18], {15{~shifted[18]}}};
     end else begin
       bin16 = {1'b0, shifted[15:0]};
     end
   endfunction
 
-  logic signed [31:0] even_re_scaled;
-  logic signed [31:0] even_im_scaled;
-  logic signed [31:0] pre;
-  logic signed [31:0] pim;
+  logic [WIDTH-1:0] even_re_scaled;
+  logic [WIDTH-1:0] even_im_scaled;
+  logic [WIDTH-1:0] half [4];
   logic [16:0] low_re;
   logic [16:0] low_im;
   logic [16:0] high_re;
   logic [16:0] high_im;
   logic overflow;
 
-  assign even_re_scaled = 32'(delayed_re) <<< 12;
-  assign even_im_scaled = 32'(delayed_im) <<< 12;
-  assign pre = (32'(pre_high) <<< 7) + 32'(pre_low);
-  assign pim = (32'(pim_high) <<< 7) + 32'(pim_low);
+  assign even_re_scaled = {{3{delayed_re[16]}}, delayed_re, 12'd0};
+  assign even_im_scaled = {{3{delayed_im[16]}}, delayed_im, 12'd0};
 
-  assign low_re = bin16(even_re_scaled + pim, scale_copy[0]);
-  assign low_im = bin16(even_im_scaled - pre, scale_copy[1]);
-  assign high_re = bin16(even_re_scaled - pim, scale_copy[2]);
-  assign high_im = bin16(-even_im_scaled - pre, scale_copy[3]);
+  for (genvar i = 0; i < 4; i++) begin : g_half
+    assign half[i] = scale_copy[i] ? WIDTH'(8192) : WIDTH'(4096);
+  end
+
+  assign low_re = bin16(even_re_scaled + pim_sum_reg + pim_carry_reg + half[0], scale_copy[0]);
+  assign low_im = bin16(even_im_scaled - pre_sum_reg - pre_carry_reg + half[1], scale_copy[1]);
+  assign high_re = bin16(even_re_scaled - pim_sum_reg - pim_carry_reg + half[2], scale_copy[2]);
+  assign high_im = bin16(half[3] - even_im_scaled - pre_sum_reg - pre_carry_reg, scale_copy[3]);
 
   always_ff @(posedge gclk) begin
     pair_data <= {high_im[15:0], high_re[15:0], low_im[15:0], low_re[15:0]};

@@ -33,8 +33,12 @@ module tical_fft_twiddle #(
 
   logic [13:0] table_re;
   logic [13:0] table_im;
-  logic signed [13:0] twiddle_re;
-  logic signed [13:0] twiddle_im;
+  logic [6:0] re_negative;
+  logic [6:0] re_double;
+  logic [6:0] re_single;
+  logic [6:0] im_negative;
+  logic [6:0] im_double;
+  logic [6:0] im_single;
 
   tical_fft_fold u_fold (
     .angle      (angle),
@@ -42,49 +46,152 @@ module tical_fft_twiddle #(
     .twiddle_im (table_im)
   );
 
-  always_ff @(posedge gclk) begin
-    twiddle_re <= table_re;
-    twiddle_im <= table_im;
-  end
+  tical_fft_booth u_booth_re (
+    .value    (table_re),
+    .negative (re_negative),
+    .double   (re_double),
+    .single   (re_single)
+  );
 
-  // PARTIAL PRODUCTS
-  // The twiddle is split into a signed upper and an unsigned lower seven bits,
-  // which balances the two stages.
-  logic signed [15:0] in_re;
-  logic signed [15:0] in_im;
-  logic signed [6:0] re_high;
-  logic signed [6:0] im_high;
-  logic signed [7:0] re_low;
-  logic signed [7:0] im_low;
-  logic signed [23:0] real_high;
-  logic signed [23:0] real_low;
-  logic signed [23:0] imag_high;
-  logic signed [23:0] imag_low;
+  tical_fft_booth u_booth_im (
+    .value    (table_im),
+    .negative (im_negative),
+    .double   (im_double),
+    .single   (im_single)
+  );
 
-  assign in_re = data_in[15:0];
-  assign in_im = data_in[31:16];
-  assign re_high = twiddle_re[13:7];
-  assign im_high = twiddle_im[13:7];
-  assign re_low = {1'b0, twiddle_re[6:0]};
-  assign im_low = {1'b0, twiddle_im[6:0]};
+  // TWIDDLE REGISTER
+  // The twiddle is held as Booth digits. Negating a digit negates its row, so
+  // -wi in the real part only flips the sign bits.
+  logic [6:0] wr_negative;
+  logic [6:0] wr_double;
+  logic [6:0] wr_single;
+  logic [6:0] wi_negative;
+  logic [6:0] wi_double;
+  logic [6:0] wi_single;
 
   always_ff @(posedge gclk) begin
-    real_high <= 24'(in_re * re_high) - 24'(in_im * im_high);
-    real_low <= 24'(in_re * re_low) - 24'(in_im * im_low);
-    imag_high <= 24'(in_re * im_high) + 24'(in_im * re_high);
-    imag_low <= 24'(in_re * im_low) + 24'(in_im * re_low);
+    wr_negative <= re_negative;
+    wr_double <= re_double;
+    wr_single <= re_single;
+    wi_negative <= im_negative;
+    wi_double <= im_double;
+    wi_single <= im_single;
   end
 
-  // SUM, ROUNDING AND SATURATION
-  function automatic logic [16:0] round16(input logic signed [23:0] high, input logic signed [23:0] low);
-    logic signed [30:0] biased;
-    logic signed [18:0] shifted;
-    logic overflow;
-    biased = (31'(high) <<< 7) + 31'(low) + 31'sd2048;
+  // PARTIAL PRODUCTS AND COMPRESSION
+  localparam int WIDTH = 31;
+
+  logic [WIDTH-1:0] rows_rr [8];
+  logic [WIDTH-1:0] rows_ii [8];
+  logic [WIDTH-1:0] rows_ri [8];
+  logic [WIDTH-1:0] rows_ir [8];
+  logic [WIDTH-1:0] real_rows [16];
+  logic [WIDTH-1:0] imag_rows [16];
+  logic [WIDTH-1:0] real_sum;
+  logic [WIDTH-1:0] real_carry;
+  logic [WIDTH-1:0] imag_sum;
+  logic [WIDTH-1:0] imag_carry;
+
+  tical_fft_booth_rows #(
+    .WIDTH  (16),
+    .DIGITS (7),
+    .OUT    (WIDTH)
+  ) u_rows_rr (
+    .multiplicand (data_in[15:0]),
+    .negative     (wr_negative),
+    .double       (wr_double),
+    .single       (wr_single),
+    .rows         (rows_rr)
+  );
+
+  tical_fft_booth_rows #(
+    .WIDTH  (16),
+    .DIGITS (7),
+    .OUT    (WIDTH)
+  ) u_rows_ii (
+    .multiplicand (data_in[31:16]),
+    .negative     (~wi_negative),
+    .double       (wi_double),
+    .single       (wi_single),
+    .rows         (rows_ii)
+  );
+
+  tical_fft_booth_rows #(
+    .WIDTH  (16),
+    .DIGITS (7),
+    .OUT    (WIDTH)
+  ) u_rows_ri (
+    .multiplicand (data_in[15:0]),
+    .negative     (wi_negative),
+    .double       (wi_double),
+    .single       (wi_single),
+    .rows         (rows_ri)
+  );
+
+  tical_fft_booth_rows #(
+    .WIDTH  (16),
+    .DIGITS (7),
+    .OUT    (WIDTH)
+  ) u_rows_ir (
+    .multiplicand (data_in[31:16]),
+    .negative     (wr_negative),
+    .double       (wr_double),
+    .single       (wr_single),
+    .rows         (rows_ir)
+  );
+
+  // The rounding half of rhe(., 12) rides in a free bit of a constant row.
+  for (genvar i = 0; i < 8; i++) begin : g_rows
+    if (i == 7) begin : g_constant
+      assign real_rows[i] = rows_rr[i] | WIDTH'(2048);
+      assign imag_rows[i] = rows_ri[i] | WIDTH'(2048);
+    end else begin : g_product
+      assign real_rows[i] = rows_rr[i];
+      assign imag_rows[i] = rows_ri[i];
+    end
+    assign real_rows[8 + i] = rows_ii[i];
+    assign imag_rows[8 + i] = rows_ir[i];
+  end
+
+  tical_fft_csa #(
+    .ROWS  (16),
+    .WIDTH (WIDTH)
+  ) u_csa_real (
+    .addend (real_rows),
+    .sum    (real_sum),
+    .carry  (real_carry)
+  );
+
+  tical_fft_csa #(
+    .ROWS  (16),
+    .WIDTH (WIDTH)
+  ) u_csa_imag (
+    .addend (imag_rows),
+    .sum    (imag_sum),
+    .carry  (imag_carry)
+  );
+
+  logic [WIDTH-1:0] real_sum_reg;
+  logic [WIDTH-1:0] real_carry_reg;
+  logic [WIDTH-1:0] imag_sum_reg;
+  logic [WIDTH-1:0] imag_carry_reg;
+
+  always_ff @(posedge gclk) begin
+    real_sum_reg <= real_sum;
+    real_carry_reg <= real_carry;
+    imag_sum_reg <= imag_sum;
+    imag_carry_reg <= imag_carry;
+  end
+
+  // CARRY-PROPAGATE ADD, ROUNDING AND SATURATION
+  function automatic logic [16:0] round16(input logic [WIDTH-1:0] biased);
+    logic [18:0] shifted;
+    logic clipped;
     shifted = biased[30:12];
     shifted[0] = shifted[0] & (biased[11:0] != 12'd0);
-    overflow = (shifted[18:15] != 4'b0000) && (shifted[18:15] != 4'b1111);
-    if (overflow) begin
+    clipped = (shifted[18:15] != 4'b0000) && (shifted[18:15] != 4'b1111);
+    if (clipped) begin
       round16 = {1'b1, shifted[18], {15{~shifted[18]}}};
     end else begin
       round16 = {1'b0, shifted[15:0]};
@@ -95,8 +202,8 @@ module tical_fft_twiddle #(
   logic [16:0] out_im;
   logic overflow;
 
-  assign out_re = round16(real_high, real_low);
-  assign out_im = round16(imag_high, imag_low);
+  assign out_re = round16(real_sum_reg + real_carry_reg);
+  assign out_im = round16(imag_sum_reg + imag_carry_reg);
 
   always_ff @(posedge gclk) begin
     data_out <= {out_im[15:0], out_re[15:0]};

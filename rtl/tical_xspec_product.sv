@@ -25,7 +25,7 @@ module tical_xspec_product (
 
   localparam logic [32:0] SIGN_CONSTANT = sign_constant();
 
-  logic [32:0] rows [18];
+  logic [32:0] rows [18];    // eight Booth rows and a sign row a product
 
   for (genvar term = 0; term < 2; term++) begin : g_term
     logic [15:0] x;
@@ -59,13 +59,66 @@ module tical_xspec_product (
     assign rows[9 * term + 8] = negate_row;
   end
 
-  tical_xspec_csa #(
-    .ROWS  (18),
-    .WIDTH (33)
-  ) u_tree (
-    .rows  (rows),
-    .sum   (sum),
-    .carry (carry)
-  );
+  // CARRY-SAVE TREE
+  // Every level turns each group of three rows into a sum and a carry row,
+  // and passes the rest on. Arithmetic is modulo 2^33. The tree stays in this
+  // module, so that synthesis sees the constant bits of the rows.
+  localparam int ROWS = 18;
+
+  function automatic int rows_at(int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int level;
+    level = 0;
+    while (rows_at(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int COUNT = rows_at(level);
+
+    logic [32:0] row [COUNT];
+
+    if (level == 0) begin : g_input
+      for (genvar index = 0; index < ROWS; index++) begin : g_row
+        assign row[index] = rows[index];
+      end
+    end else begin : g_compress
+      localparam int PREVIOUS = rows_at(level - 1);
+      localparam int GROUPS   = PREVIOUS / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [32:0] a;
+        logic [32:0] b;
+        logic [32:0] c;
+        logic [31:0] majority;
+
+        assign a = g_level[level - 1].row[3 * group];
+        assign b = g_level[level - 1].row[3 * group + 1];
+        assign c = g_level[level - 1].row[3 * group + 2];
+        assign majority = (a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]);
+        assign row[2 * group] = a ^ b ^ c;
+        assign row[2 * group + 1] = {majority, 1'b0};
+      end
+
+      for (genvar rest = 0; rest < PREVIOUS - 3 * GROUPS; rest++) begin : g_rest
+        assign row[2 * GROUPS + rest] = g_level[level - 1].row[3 * GROUPS + rest];
+      end
+    end
+  end
+
+  assign sum = g_level[LEVELS].row[0];
+  assign carry = g_level[LEVELS].row[1];
 
 endmodule

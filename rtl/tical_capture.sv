@@ -96,6 +96,9 @@ module tical_capture #(
   end
 
   // SLOT SCHEDULE
+  // The oldest full bank is taken at phase 255, row r is read at phase 8r,
+  // and pair m leaves at phase m + 3, so slot_start is high at phase 3. The
+  // bank is freed with its last read at phase 248.
   logic       slot_decide;
   logic       read_next;
   logic       read_bank_next;

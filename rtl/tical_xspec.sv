@@ -66,11 +66,11 @@ module tical_xspec (
   );
 
   // INPUT REGISTERS
-  // Each of the eight products (CR, CI, PA, PB, two each) registers its own
-  // multiplicand and Booth digits, so that no register drives more than 48
-  // partial-product gates. The copies are kept apart by keep on the flops.
-  // Pair parts by product, two bits each, product 0 at the right:
-  // 0 A.re, 1 A.im, 2 B.re, 3 B.im
+  // Each of the eight products (two each for CR, CI, PA and PB) registers its
+  // own multiplicand and Booth digits, so that no register drives more than
+  // 48 partial-product gates. Keep on the flops stops Yosys merging the copies.
+
+  // pair part of each product, product 0 in the low bits (0 A.re, 1 A.im, 2 B.re, 3 B.im)
   localparam logic [15:0] X_PART = 16'b11_10_01_00_01_00_01_00;
   localparam logic [15:0] Y_PART = 16'b11_10_01_00_10_11_11_10;
   localparam logic [7:0]  NEGATE = 8'b0000_0010;

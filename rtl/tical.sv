@@ -31,8 +31,12 @@ module tical #(
   assign scan_out = 16'd0;
 
   // RESETS
+  // Two levels here and one in each unit make the three tree levels of the
+  // reset timing, so every domain leaves reset on the sixth edge.
   logic       core_rst;
   logic       fab_rst;
+  logic       core_rst_root;
+  logic       fab_rst_root;
   logic [5:0] core_rst_copy;   // one a unit
   logic       fab_rst_copy;
 
@@ -49,18 +53,34 @@ module tical #(
   );
 
   tical_reset_tree #(
+    .COPIES (1)
+  ) u_core_reset_root (
+    .clk     (clk),
+    .rst_in  (core_rst),
+    .rst_out (core_rst_root)
+  );
+
+  tical_reset_tree #(
     .COPIES (6)
   ) u_core_reset_tree (
     .clk     (clk),
-    .rst_in  (core_rst),
+    .rst_in  (core_rst_root),
     .rst_out (core_rst_copy)
+  );
+
+  tical_reset_tree #(
+    .COPIES (1)
+  ) u_fab_reset_root (
+    .clk     (fab_clk),
+    .rst_in  (fab_rst),
+    .rst_out (fab_rst_root)
   );
 
   tical_reset_tree #(
     .COPIES (1)
   ) u_fab_reset_tree (
     .clk     (fab_clk),
-    .rst_in  (fab_rst),
+    .rst_in  (fab_rst_root),
     .rst_out (fab_rst_copy)
   );
 

@@ -45,10 +45,10 @@ module tical_fft (
   localparam int AHEAD_TW = 2;
 
   // RESET
-  logic [3:0] rst_copy;
+  logic [5:0] rst_copy;
 
   tical_reset_tree #(
-    .COPIES (4)
+    .COPIES (6)
   ) u_reset_tree (
     .clk     (clk),
     .rst_in  (rst),
@@ -546,14 +546,15 @@ module tical_fft (
     .data_out (bf7_delay_out)
   );
 
-  logic [31:0] bf8_out;
+  logic [63:0] bf8_out;
   logic [31:0] bf8_delay_in;
   logic [31:0] bf8_delay_out;
   logic sat_bf8;
 
   tical_fft_bf #(
     .LOG_DELAY (0),
-    .EVEN      (1'b1)
+    .EVEN      (1'b1),
+    .COPIES    (2)
   ) u_bf8 (
     .clk       (clk),
     .gclk      (gclk_back),
@@ -582,7 +583,8 @@ module tical_fft (
   tical_fft_split u_split (
     .clk         (clk),
     .gclk        (gclk_split),
-    .rst         (rst_copy[3]),
+    .rst         (rst_copy[5:3]),
+    .scan_en     (scan_en),
     .position    (position_split),
     .frame_valid (slot_valid[1]),
     .scale       (scale_one[8]),

@@ -1,7 +1,8 @@
 // Radix-2 SDF butterfly with its commutator, scaling and saturation.
 module tical_fft_bf #(
   parameter int LOG_DELAY = 0,
-  parameter bit EVEN = 1'b0
+  parameter bit EVEN = 1'b0,
+  parameter int COPIES = 1
 ) (
   input  logic        clk,
   input  logic        gclk,
@@ -10,7 +11,7 @@ module tical_fft_bf #(
   input  logic [31:0] data_in,
   input  logic [31:0] delay_out,
   output logic [31:0] delay_in,
-  output logic [31:0] data_out,
+  output logic [32*COPIES-1:0] data_out,  // copies of the output word
   input  logic        sat_in,
   output logic        sat_out
 );
@@ -86,8 +87,14 @@ module tical_fft_bf #(
 
   assign delay_in = combine[1] ? dif : data_in;
 
+  logic [31:0] result;
+  (* keep *) logic [32*COPIES-1:0] result_copy;
+
+  assign result = combine[0] ? sum : delay_out;
+  assign data_out = result_copy;
+
   always_ff @(posedge gclk) begin
-    data_out <= combine[0] ? sum : delay_out;
+    result_copy <= {COPIES{result}};
     overflow <= combine[0] & (sum_re[16] | plus_im[16] | dif_re[16] | minus_im[16]);
   end
 

@@ -1,35 +1,84 @@
-// Pair LIFO of 64 words as a shift stack, top of stack in entry 0.
+// Pair LIFO of 64 words in flops, one clock gate a word.
 module tical_fft_lifo (
   input  logic        clk,
   input  logic        gclk,
+  input  logic [1:0]  rst,
+  input  logic        scan_en,
+  input  logic        frame_next,   // the next word starts a frame
   input  logic        push_next,    // push in the next cycle
   input  logic        pop_next,     // pop in the next cycle
-  input  logic [31:0] data_in,
+  input  logic [63:0] data_in,      // two copies of the pushed word
   output logic [31:0] data_top
 );
 
-  // Every entry has its own copy of the push and pop selects, which keeps
-  // each select at 32 loads.
-  (* keep *) logic [63:0] push;
-  (* keep *) logic [62:0] pop;
+  // DEPTH AND SELECTS
+  // The selects of a cycle are registered from the depth it will have. A
+  // write select is the enable of its word's clock gate, so the words need
+  // no load multiplexers.
+  logic [6:0] depth;
+  logic [6:0] depth_next;
+  logic push_now;
+  logic pop_now;
+  logic [63:0] write_select;
+  logic [63:0] read_select;
 
-  always_ff @(posedge clk) begin
-    push <= {64{push_next}};
-    pop <= {63{pop_next}};
-  end
-
-  logic [31:0] entry [64];
-
-  always_ff @(posedge gclk) begin
-    for (int i = 0; i < 64; i++) begin
-      if (push[i]) begin
-        entry[i] <= (i == 0) ? data_in : entry[(i + 63) % 64];
-      end else if (i < 63 && pop[i % 63]) begin
-        entry[i] <= entry[(i + 1) % 64];
-      end
+  always_comb begin
+    if (frame_next) begin
+      depth_next = 7'd0;
+    end else if (push_now) begin
+      depth_next = depth + 7'd1;
+    end else if (pop_now) begin
+      depth_next = depth - 7'd1;
+    end else begin
+      depth_next = depth;
     end
   end
 
-  assign data_top = entry[0];
+  always_ff @(posedge clk) begin
+    if (rst[0]) begin
+      depth <= 7'd0;
+      push_now <= 1'b0;
+      pop_now <= 1'b0;
+    end else begin
+      depth <= depth_next;
+      push_now <= push_next;
+      pop_now <= pop_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 64; i++) begin
+      write_select[i] <= rst[i / 32] || (push_next && depth_next == 7'(i));
+      read_select[i] <= depth_next == 7'(i + 1);
+    end
+  end
+
+  // ENTRIES
+  logic [31:0] entry [64];
+
+  for (genvar i = 0; i < 64; i++) begin : g_entry
+    logic entry_clock;
+    logic [31:0] word;
+
+    tical_clock_gate u_gate (
+      .clk         (gclk),
+      .enable      (write_select[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= data_in[32 * (i / 32) +: 32];
+    end
+
+    assign entry[i] = word;
+  end
+
+  always_comb begin
+    data_top = 32'd0;
+    for (int i = 0; i < 64; i++) begin
+      data_top = data_top | (read_select[i] ? entry[i] : 32'd0);
+    end
+  end
 
 endmodule

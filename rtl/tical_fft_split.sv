@@ -2,11 +2,12 @@
 module tical_fft_split (
   input  logic        clk,
   input  logic        gclk,
-  input  logic        rst,
+  input  logic [2:0]  rst,
+  input  logic        scan_en,
   input  logic [7:0]  position,     // output word of BF8 in the next cycle
   input  logic        frame_valid,  // frame tags, taken before the first pair
   input  logic        scale,
-  input  logic [31:0] data_in,
+  input  logic [63:0] data_in,      // two copies of the BF8 output
   output logic        pair_we,
   output logic [6:0]  pair_addr,
   output logic [63:0] pair_data,
@@ -67,7 +68,7 @@ module tical_fft_split (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[0]) begin
       pair_now <= 1'b0;
       pair_sum <= 1'b0;
       pair_out <= 1'b0;
@@ -90,12 +91,15 @@ module tical_fft_split (
   logic [31:0] popped;
 
   tical_fft_lifo u_lifo (
-    .clk       (clk),
-    .gclk      (gclk),
-    .push_next (push_next),
-    .pop_next  (pop_next),
-    .data_in   (data_in),
-    .data_top  (popped)
+    .clk        (clk),
+    .gclk       (gclk),
+    .rst        (rst[2:1]),
+    .scan_en    (scan_en),
+    .frame_next (position == 8'd0),
+    .push_next  (push_next),
+    .pop_next   (pop_next),
+    .data_in    (data_in),
+    .data_top   (popped)
   );
 
   // EVEN AND ODD PARTS

@@ -1,5 +1,3 @@
-# Usage: TICAL_ODB=placed.odb openroad -no_init -exit scripts/fanout_report.tcl
-
 set limit 48
 
 # DATAPATH REGISTERS
@@ -82,6 +80,8 @@ set datapath {
   *u_regress?b_sum(*
   *u_regress?b_cr(*
   *u_regress?b_pb(*
+  *u_regress?b_index(*
+  *u_regress?c_index(*
   *u_regress?c_freq(*
   *u_regress?c_freq_sq(*
   *u_regress?c_cr_high(*

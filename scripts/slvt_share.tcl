@@ -1,5 +1,3 @@
-# Usage: TICAL_ODB=placed.odb openroad -no_init -exit scripts/slvt_share.tcl
-
 set limit 28.0
 
 if {[info exists ::env(TICAL_ODB)]} {

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Usage: scripts/xcheck.sh [FILE.sv ...]
-# A file given here replaces the RTL file of the same name for this run.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
@@ -9,6 +7,7 @@ out=${XCHECK_DIR:-$root/build/checks/xcheck}
 mkdir -p "$out"
 
 # SOURCES
+# A file named on the command line replaces the RTL file of the same name.
 declare -A replacement
 for file in "$@"; do
   replacement[$(basename "$file")]=$(realpath "$file")

@@ -143,7 +143,8 @@ bit 3  an earlier estimate was replaced before it was sent
 Status ordering and back-pressure
 ---------------------------------
 
-The status stream sends one packet at a time. At a packet boundary a waiting
+The status stream sends one packet at a time, with at least one idle cycle
+between packets. At a packet boundary a waiting
 response goes ahead of a waiting estimate. An estimate packet is frozen from
 the first cycle its ``sts_valid`` is high until its last word transfers. A newer
 estimate waits in a pending register. If an estimate arrives while the pending
@@ -183,6 +184,8 @@ Requests that meet
   count.
 * A response and an estimate that become ready together: the response goes
   first.
+* A snapshot request that is still open at the next slot start: that slot
+  makes no new request, and the open one completes.
 * Two estimates while the status stream is held off: the first one that started
   is finished, the older pending one is replaced.
 * A core post and a fabric reset: the estimate is lost, and the coefficient port
@@ -195,4 +198,4 @@ Reset timing
 least 8 ``fab_clk`` cycles, with both clocks running (specification, Resets).
 Six edges of its own clock after its reset port rises, each domain takes
 transfers: ``cfg_ready`` is high in the fabric, and the sample bus accepts a
-frame in the core. The first frame slot starts at the same point.
+frame in the core. The first frame slot starts two ``clk`` cycles later.

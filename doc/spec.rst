@@ -222,9 +222,9 @@ the 27-bit saturation is reached by no legal window length.
 
 The read-modify-write is one 27-bit saturating add from registered read data:
 read at cycle t, data registered at t + 1, written at t + 2. Each address is
-touched once a frame, so no bypass is needed. The pair reader issues the
-accumulator read address at a fixed offset after its spectrum read, and the
-write follows within 9 cycles of the spectrum read. In the last frame of a
+touched once a frame, so no bypass is needed. The accumulator read is issued 3
+cycles after the spectrum read and the write follows 5 cycles after it, inside
+the 9 cycles that the sequencer allows. In the last frame of a
 window the final sums are also passed to the regression unit, one pair a cycle.
 
 Regression
@@ -280,7 +280,9 @@ Solve:
 6. ``b1 = div(J1, L2)``.
 
 ``div(x, y)`` is ``sign(x) sign(y) floor(|x| 2^23 / |y|)``, with the magnitude
-limited to ``2^23 - 1``. Every product above is exact (at most 62 bits after
+limited to ``2^23 - 1``. The quiet and singular tests keep every divisor above
+zero. The cross and skew sums can exceed ``S0`` slightly, so the solver keeps
+32 bits of each normalized sum. Every product above is exact (at most 62 bits after
 normalization). One shared sequential multiplier and divider solve the
 equations in well under 4,096 cycles, the shortest window.
 
@@ -329,6 +331,11 @@ Frame schedule
   reset. At a slot start the FFT input takes the oldest full bank, if any, and
   the frame is valid if capture is enabled. Otherwise the slot is empty. The
   bank is freed when its last row has been read, within the slot.
+* The oldest full bank is claimed 4 cycles before the slot start, so a frame
+  whose last beat is in cycle c is taken by the first slot that starts at c + 5
+  or later. Row r is read at slot phase 8r, and the bank is freed at phase 245,
+  so its next frame can start at phase 246. A frame that is being written when
+  enable falls is completed.
 * Each slot reads one complex sample a cycle, so a frame is taken every 256
   cycles while frames wait. A source that sends one frame every 288 cycles or
   more never has a beat dropped, whatever the phase of the slots.

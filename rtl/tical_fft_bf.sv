@@ -17,13 +17,13 @@ module tical_fft_bf #(
 );
 
   // SELECTS
-  (* keep *) logic [1:0] combine;
+  (* keep *) logic [3:0] combine;
   (* keep *) logic [1:0] rotate;
   (* keep *) logic [1:0] scale_copy;
   logic overflow_first;
 
   always_ff @(posedge clk) begin
-    combine <= {2{position[LOG_DELAY]}};
+    combine <= {4{position[LOG_DELAY]}};
     overflow_first <= position == 8'd1;
     if (position == 8'd0) begin
       scale_copy <= {2{scale}};
@@ -85,12 +85,14 @@ module tical_fft_bf #(
   // COMMUTATOR
   logic overflow;
 
-  assign delay_in = combine[1] ? dif : data_in;
+  assign delay_in[15:0] = combine[2] ? dif[15:0] : data_in[15:0];
+  assign delay_in[31:16] = combine[3] ? dif[31:16] : data_in[31:16];
 
   logic [31:0] result;
   (* keep *) logic [32*COPIES-1:0] result_copy;
 
-  assign result = combine[0] ? sum : delay_out;
+  assign result[15:0] = combine[0] ? sum[15:0] : delay_out[15:0];
+  assign result[31:16] = combine[1] ? sum[31:16] : delay_out[31:16];
   assign data_out = result_copy;
 
   always_ff @(posedge gclk) begin

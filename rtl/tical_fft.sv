@@ -66,7 +66,7 @@ module tical_fft (
   logic [6:0] new_kmax;
   logic [8:0] new_scale;
   logic [31:0] window_out;
-  logic [7:0] phase;
+  logic [7:0] phase;            // pair index at the input register
   logic gclk_front;
   logic sat_window;
 
@@ -99,8 +99,9 @@ module tical_fft (
 
   // SLOT TAGS
   // Entry 0 is the frame entering the window multiplier, entry 1 the frame
-  // before it, and so on. The units take their tags from the entry that
-  // holds their frame when word 0 reaches them.
+  // before it, and so on. A unit takes its tags from the entry that holds its
+  // frame when word 0 reaches it. That is entry 0 up to BF5, entry 1 from BF6
+  // to the split, and entry 2 at frame_done.
   logic [3:0] slot_valid;
   logic [8:5] scale_one;
   logic first_two;

@@ -17,6 +17,8 @@ module tical_fft_bf #(
 );
 
   // SELECTS
+  // The overflow flag is registered with the output, one word behind the
+  // input, so its frame boundary is at position 1.
   (* keep *) logic [3:0] combine;
   (* keep *) logic [1:0] rotate;
   (* keep *) logic [1:0] scale_copy;

@@ -1,4 +1,4 @@
-// FFT input stage: frame tags, window counting and the Hann window.
+// Input stage of the FFT with the frame tags, window counting and Hann window.
 module tical_fft_input (
   input  logic        clk,
   input  logic        gclk,
@@ -15,7 +15,7 @@ module tical_fft_input (
   input  logic [7:0]  position,     // pair at the window multiplier in the next cycle
   output logic        slot_now,     // first cycle of a slot at the input register
   output logic        slot_tags,    // copy of slot_now for the tag queue
-  output logic        accept_now,   // with slot_now: the slot carries a valid frame
+  output logic        accept_now,   // high with slot_now for a valid frame
   output logic        tag_valid,
   output logic        tag_first,
   output logic        tag_last,
@@ -229,6 +229,8 @@ module tical_fft_input (
     overflow <= windowed[0][16] | windowed[1][16];
   end
 
+  // Word 0 leaves the window in cycle 3, so the frame boundary of the
+  // overflow flag is at position 2.
   always_ff @(posedge clk) begin
     overflow_first <= position == 8'd2;
   end

@@ -45,6 +45,9 @@ module tical_fft_split (
   assign pair_index = position[0] ? 7'(8'd0 - reversed) : reversed[6:0];
 
   // CONTROL PIPELINE
+  // The bins of a word are formed two cycles after it leaves BF8, so the
+  // frame's tags are taken at position 2, its saturation boundary is at 3
+  // and frame_end follows at 4.
   (* keep *) logic [1:0] swap;
   (* keep *) logic [3:0] scale_copy;
   logic [6:0] index_now;

@@ -26,6 +26,8 @@ module tical_fft_twiddle #(
   assign product = (quarter[0] ? 8'(quarter_offset) : 8'd0)
                  + (quarter[1] ? 8'({quarter_offset, 1'b0}) : 8'd0);
 
+  // The product leaves two stages after the input, so the frame boundary of
+  // the overflow flag is at position 3.
   always_ff @(posedge clk) begin
     angle <= 9'(product) << (9 - LOG_SIZE);
     overflow_first <= position == 8'd3;

@@ -11,6 +11,9 @@ PLACED ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp
 # has no scan twin, and SDF and ICG cells come only from scan and the RTL.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Synthesis maps to LVT alone, so that SLVT comes only from timing repair.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	TICAL_ROOT=$(CURDIR) \
@@ -21,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: synth floorplan place global-place ci-flow ci-check check-floorplan report-place early clean
 
 synth:
-	$(ORFS) synth
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 $(WORK)/floorplan/outline.mk: $(RESULTS)/1_synth.odb flow/floorplan.py
 	openroad -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(WORK)/floorplan

@@ -13,7 +13,7 @@ M4_OFFSET = 0.012
 MIN_CHANNEL = 14.0
 HOLD_BUFFERS = 5
 HOLD_BUFFER_AREA = 0.27 * 0.27
-HALO_DENSITY = 0.5
+HOLD_BUFFER_DENSITY = 0.5
 
 MACRO_ROLES = [
     ("capture0", r"u_capture[./]u_bank0[./]u_ram$"),
@@ -58,8 +58,11 @@ class Macro:
         return self.width * self.height
 
     def halo(self):
+        # The strip west of the pins holds five hold buffers an input at half
+        # density. It is a soft blockage, so that global placement leaves it
+        # free and later repair can still legalize buffers into it.
         buffers = HOLD_BUFFERS * self.inputs * HOLD_BUFFER_AREA
-        return max(2.0, math.ceil(buffers / (self.height * HALO_DENSITY)))
+        return max(2.0, math.ceil(buffers / (self.height * HOLD_BUFFER_DENSITY)))
 
     def place(self, x, y, orient, core):
         # Pin centres sit at 0.012 + k * 0.048 in the macro, so the origin
@@ -250,7 +253,7 @@ def write_outputs(out_dir, core, margin, macros, blocked, strips, summary):
         for box in blocked:
             tcl.write("create_blockage -region {%.3f %.3f %.3f %.3f}\n" % box)
         for box in strips:
-            tcl.write("create_blockage -region {%.3f %.3f %.3f %.3f} -max_density %d\n" % (*box, HALO_DENSITY * 100))
+            tcl.write("create_blockage -region {%.3f %.3f %.3f %.3f} -soft\n" % box)
     with open(os.path.join(out_dir, "summary.txt"), "w") as text:
         text.write(summary)
 

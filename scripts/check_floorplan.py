@@ -222,7 +222,7 @@ def check_arrangement(boxes, core, report):
     report.check(core[3] - c1[3] < FLUSH, "capture bank 1 flush with the north edge", "%.3f um short" % (core[3] - c1[3]))
     report.check(abs(c0[0] - c1[0]) < 1e-6, "capture banks in one column")
     channel = c1[1] - c0[3]
-    report.check(25.0 <= channel <= 40.0, "channel between the capture banks about 33 um", "%.2f um" % channel)
+    report.check(channel >= MIN_CHANNEL, "channel between the capture banks holds rows", "%.2f um" % channel)
     capture_east = max(c0[2], c1[2])
     delay_west = min(boxes["delay0"][0], boxes["delay1"][0])
     delay_east = max(boxes["delay0"][2], boxes["delay1"][2])

@@ -416,6 +416,12 @@ module tical_tb;
     post_cycles.push_back(cycle);
     if (free_mode) begin
       post_t entry;
+      // An older estimate can no longer come once the next window posts.
+      while (post_q.size() > 0) begin
+        if (!post_q[0].lossable)
+          fail($sformatf("post seq %0d was never sent as an estimate", post_q[0].seq));
+        void'(post_q.pop_front());
+      end
       entry.a0 = a0;
       entry.b1 = b1;
       entry.a2 = a2;
@@ -1506,8 +1512,9 @@ module tical_tb;
 
     // trailing posts or estimates
     wait_cycles(600);
+    $display("%s ran %0d clk cycles", test_name, cycle);
     if (errors == 0)
-      $display("BENCH PASS %s (%0d cycles)", test_name, cycle);
+      $display("BENCH PASS");
     else
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;

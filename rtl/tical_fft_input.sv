@@ -158,21 +158,23 @@ module tical_fft_input (
   end
 
   // WINDOW MULTIPLY
-  // x h + 256 is formed in carry-save form, and the next stage adds, rounds
-  // and saturates.
+  // x h + 256 is formed in carry-save form and its nine bits below the
+  // rounding point are added. The next stage adds the rest, rounds and
+  // saturates.
   localparam int WIDTH = 27;
 
-  logic [WIDTH-1:0] window_sum [2];
-  logic [WIDTH-1:0] window_carry [2];
+  logic [WIDTH-10:0] window_sum [2];
+  logic [WIDTH-10:0] window_carry [2];
+  logic [9:0] window_low [2];
   logic [16:0] windowed [2];
   logic overflow;
   logic overflow_first;
 
-  function automatic logic [16:0] window16(input logic [WIDTH-1:0] biased);
+  function automatic logic [16:0] window16(input logic [WIDTH-10:0] shifted_in, input logic tie);
     logic [17:0] shifted;
     logic clipped;
-    shifted = biased[26:9];
-    shifted[0] = shifted[0] & (biased[8:0] != 9'd0);
+    shifted = shifted_in;
+    shifted[0] = shifted[0] & !tie;
     clipped = (shifted[17:15] != 3'b000) && (shifted[17:15] != 3'b111);
     if (clipped) begin
       window16 = {1'b1, shifted[17], {15{~shifted[17]}}};
@@ -217,11 +219,12 @@ module tical_fft_input (
     );
 
     always_ff @(posedge gclk) begin
-      window_sum[i] <= sum;
-      window_carry[i] <= carry;
+      window_low[i] <= 10'(sum[8:0]) + 10'(carry[8:0]);
+      window_sum[i] <= sum[WIDTH-1:9];
+      window_carry[i] <= carry[WIDTH-1:9];
     end
 
-    assign windowed[i] = window16(window_sum[i] + window_carry[i]);
+    assign windowed[i] = window16(window_sum[i] + window_carry[i] + (WIDTH-9)'(window_low[i][9]), window_low[i][8:0] == 9'd0);
   end
 
   always_ff @(posedge gclk) begin

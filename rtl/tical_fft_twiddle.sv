@@ -174,24 +174,35 @@ module tical_fft_twiddle #(
     .carry  (imag_carry)
   );
 
-  logic [WIDTH-1:0] real_sum_reg;
-  logic [WIDTH-1:0] real_carry_reg;
-  logic [WIDTH-1:0] imag_sum_reg;
-  logic [WIDTH-1:0] imag_carry_reg;
+  // The rounding point is bit 12, so the twelve bits below it are added here
+  // and only their carry goes on with the upper rows.
+  logic [12:0] real_low;
+  logic [12:0] imag_low;
+  logic [WIDTH-13:0] real_sum_high;
+  logic [WIDTH-13:0] real_carry_high;
+  logic [WIDTH-13:0] imag_sum_high;
+  logic [WIDTH-13:0] imag_carry_high;
+  logic real_tie;
+  logic imag_tie;
 
   always_ff @(posedge gclk) begin
-    real_sum_reg <= real_sum;
-    real_carry_reg <= real_carry;
-    imag_sum_reg <= imag_sum;
-    imag_carry_reg <= imag_carry;
+    real_low <= 13'(real_sum[11:0]) + 13'(real_carry[11:0]);
+    imag_low <= 13'(imag_sum[11:0]) + 13'(imag_carry[11:0]);
+    real_sum_high <= real_sum[WIDTH-1:12];
+    real_carry_high <= real_carry[WIDTH-1:12];
+    imag_sum_high <= imag_sum[WIDTH-1:12];
+    imag_carry_high <= imag_carry[WIDTH-1:12];
   end
 
-  // CARRY-PROPAGATE ADD, ROUNDING AND SATURATION
-  function automatic logic [16:0] round16(input logic [WIDTH-1:0] biased);
+  assign real_tie = real_low[11:0] == 12'd0;
+  assign imag_tie = imag_low[11:0] == 12'd0;
+
+  // UPPER ADD, ROUNDING AND SATURATION
+  function automatic logic [16:0] round16(input logic [WIDTH-13:0] shifted_in, input logic tie);
     logic [18:0] shifted;
     logic clipped;
-    shifted = biased[30:12];
-    shifted[0] = shifted[0] & (biased[11:0] != 12'd0);
+    shifted = shifted_in;
+    shifted[0] = shifted[0] & !tie;
     clipped = (shifted[18:15] != 4'b0000) && (shifted[18:15] != 4'b1111);
     if (clipped) begin
       round16 = {1'b1, shifted[18], {15{~shifted[18]}}};
@@ -204,8 +215,8 @@ module tical_fft_twiddle #(
   logic [16:0] out_im;
   logic overflow;
 
-  assign out_re = round16(real_sum_reg + real_carry_reg);
-  assign out_im = round16(imag_sum_reg + imag_carry_reg);
+  assign out_re = round16(real_sum_high + real_carry_high + (WIDTH-12)'(real_low[12]), real_tie);
+  assign out_im = round16(imag_sum_high + imag_carry_high + (WIDTH-12)'(imag_low[12]), imag_tie);
 
   always_ff @(posedge gclk) begin
     data_out <= {out_im[15:0], out_re[15:0]};

@@ -197,5 +197,11 @@ Reset timing
 ``rst_n`` must be low for at least 32 ``clk`` cycles and ``fab_rst_n`` for at
 least 8 ``fab_clk`` cycles, with both clocks running (specification, Resets).
 Six edges of its own clock after its reset port rises, each domain takes
-transfers: ``cfg_ready`` is high in the fabric, and the sample bus accepts a
-frame in the core. The first frame slot starts two ``clk`` cycles later.
+transfers. In the fabric ``cfg_ready`` is then high. In the core the first
+frame slot starts two ``clk`` cycles later, and its snapshot brings the fabric's
+registers back into the core, because a core reset returns the core's copy of
+them to the reset values (ENABLE clear). Capture is enabled when that snapshot
+arrives, at most 24 ``clk`` cycles after the reset ends. Beats before then are
+dropped. A frame that starts in the first cycle after the reset is therefore
+lost: its beats are dropped until capture is enabled, and its remaining beats
+form a partial frame that the next gap abandons.

@@ -71,10 +71,11 @@ class Macro:
             phase = 0.0
         else:
             phase = (M4_OFFSET - self.height + M4_OFFSET) % M4_PITCH
-        self.x = core["x0"] + snap_near(x, SITE_WIDTH)
+        self.x = round(core["x0"] + snap_near(x, SITE_WIDTH), 3)
         self.y = snap_down(core["y0"] + y, M4_PITCH, phase)
         if self.y < core["y0"] - 1e-6:
             self.y += M4_PITCH
+        self.y = round(self.y, 3)
         self.orient = orient
 
     def box(self):
@@ -195,7 +196,7 @@ def place_macros(macros, edges, core):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
 def narrow_channels(macros, core):

@@ -1008,8 +1008,10 @@ module tical_tb;
     plan_commit();
   endtask
 
-  task automatic run_case(string name, bit reset_core, bit carry, bit partials);
+  task automatic run_case(string name, bit reset_core, bit carry, bit partials, int spacing = 0);
     load_case(name);
+    if (spacing != 0)
+      case_spacing = spacing;
     if (reset_core) begin
       core_reset(CORE_RESET_MIN + $urandom_range(16, 0));
       after_core_reset();
@@ -1284,6 +1286,19 @@ module tical_tb;
     reg_read(ADDR_DROPS);
   endtask
 
+  // KMIN above KMAX leaves no pair to fit, so the window is quiet.
+  task automatic run_empty_fit();
+    load_case("tone_clean");
+    case_name = "empty_fit";
+    configure(meta[1], meta[2], 32'h0000_143C);
+    wait_cycles(SETTLE);
+    plan_clear();
+    plan_add(FLAG_QUIET, held_a0, held_b1, held_a2, 1'b1);
+    send_frames(0, case_frames, 1'b0);
+    wait_plan(case_limit(0));
+    plan_commit();
+  endtask
+
   task automatic run_window();
     int estimates_before;
 
@@ -1326,6 +1341,8 @@ module tical_tb;
     send_frames(0, 5, 1'b0);
     reg_write(ADDR_CONTROL, 32'h0);
     wait_cycles(6 * SLOT);
+    send_frames(5, 3, 1'b0);
+    wait_cycles(3 * SLOT);
     reg_write(ADDR_CONTROL, 32'h1);
     play_case(case_windows, 1'b0, 1'b0);
 
@@ -1492,9 +1509,10 @@ module tical_tb;
       "singular": begin
         run_case("tone_centred", 1'b1, 1'b0, 1'b0);
         run_case("quiet", 1'b0, 1'b1, 1'b0);
+        run_empty_fit();
       end
       "noise": begin
-        run_case("noise_mismatch", 1'b1, 1'b0, 1'b0);
+        run_case("noise_mismatch", 1'b1, 1'b0, 1'b0, 288);
         run_case("fit_range", 1'b1, 1'b0, 1'b0);
       end
       "long":       run_case("noise_long", 1'b1, 1'b0, 1'b0);

@@ -325,7 +325,7 @@ module tical_tb;
     plan_windows++;
   endfunction
 
-  // Moves the expectation past the planned windows once they are done.
+  // advance past a finished plan
   function automatic void plan_commit();
     for (int w = 0; w < plan_windows; w++) begin
       if (!plan[0][w].flags[2]) begin
@@ -378,7 +378,7 @@ module tical_tb;
     return "";
   endfunction
 
-  // Index of window w's post for set s, counting only windows that post.
+  // window of a set's n-th post
   function automatic int post_window(int set, int index);
     int count = 0;
     for (int w = 0; w < plan_windows; w++) begin
@@ -523,8 +523,7 @@ module tical_tb;
                      est_next));
   endtask
 
-  // Free traffic ends here: every post that was not lost must have reached
-  // the status stream.
+  // every post not lost must have been sent
   task automatic free_flush();
     wait_cycles(400);
     while (post_q.size() > 0) begin
@@ -716,8 +715,7 @@ module tical_tb;
     endcase
   endfunction
 
-  // Sends the words of one request, holding each until cfg_ready takes it.
-  // Gives up if the fabric enters reset.
+  // request words, abandoned on a fabric reset
   task automatic send_words(int count, logic [31:0] first, logic [31:0] second, logic [31:0] third,
                             output bit aborted);
     logic [31:0] words [3];
@@ -747,7 +745,7 @@ module tical_tb;
     cfg_data = $urandom;
   endtask
 
-  // One request and its checked response. Returns at a fab_clk edge.
+  // one request and its checked response
   task automatic request(logic [3:0] opcode, logic [7:0] address, logic [31:0] data, int words,
                          logic [7:0] reserved, int wait_limit, output bit aborted, output logic [31:0] value);
     logic [7:0] tag = tag_next;
@@ -842,8 +840,8 @@ module tical_tb;
     frames_sent++;
   endtask
 
-  // Frames at the case's spacing. With partials each frame is preceded by an
-  // abandoned partial frame and a gap, inside the same spacing.
+  // Frames at the case spacing. With partials, an abandoned partial frame and
+  // a gap come first inside the same spacing.
   task automatic send_frames(int first, int count, bit partials);
     for (int frame = first; frame < first + count; frame++) begin
       int lead = 0;
@@ -879,8 +877,7 @@ module tical_tb;
     end
   endtask
 
-  // Continuous beats replaying the case, with optional short gaps that
-  // abandon frames in capture.
+  // continuous beats, optionally with gaps
   task automatic stream(bit zeros, bit gaps);
     int index = 0;
     input_stop = 1'b0;
@@ -961,7 +958,7 @@ module tical_tb;
     configure(meta[1], meta[2], meta[3]);
   endtask
 
-  // Frames, the pipeline and a full regression.
+  // frames, pipeline and a full regression
   function automatic int case_limit(int frames);
     return frames * (case_spacing == 0 ? SLOT : case_spacing) + 3 * SLOT + 8192;
   endfunction
@@ -982,8 +979,7 @@ module tical_tb;
     switch_busy = 1'b0;
   endtask
 
-  // The configured case: settle, frames at its spacing (or continuous), and
-  // every post and estimate compared.
+  // settle, send and compare a configured case
   task automatic play_case(int windows, bit carry, bit partials);
     wait_cycles(SETTLE);
     plan_case(windows, carry);
@@ -1103,7 +1099,7 @@ module tical_tb;
     wait (traffic_busy == 0);
   endtask
 
-  // Ends a spell of random traffic and takes the sequence up from it.
+  // end random traffic and take up its sequence
   task automatic traffic_finish();
     traffic_stop();
     stream_stop();

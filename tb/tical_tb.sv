@@ -1391,8 +1391,13 @@ module tical_tb;
     wait_post(case_limit(case_window + 2));
     traffic_finish();
 
+    // streamed frames left a window open
+    reg_write(ADDR_CONTROL, 32'h0);
+    wait_cycles(SETTLE);
+    run_case("fit_range", 1'b0, 1'b0, 1'b0);
+
     // a minimum reset, then the first frame on the first cycle it allows
-    load_case("fit_range");
+    load_case("tone_clean");
     configure_case();
     wait_cycles(SETTLE);
     core_reset(CORE_RESET_MIN);

@@ -30,19 +30,19 @@ module tical_fft (
   localparam int START_BF1 = 3;
   localparam int START_BF2 = START_BF1 + 128 + 1;
   localparam int START_TW1 = START_BF2 + 64 + 1;
-  localparam int START_BF3 = START_TW1 + 2;
+  localparam int START_BF3 = START_TW1 + 3;
   localparam int START_BF4 = START_BF3 + 32 + 1;
   localparam int START_TW2 = START_BF4 + 16 + 1;
-  localparam int START_BF5 = START_TW2 + 2;
+  localparam int START_BF5 = START_TW2 + 3;
   localparam int START_BF6 = START_BF5 + 8 + 1;
   localparam int START_TW3 = START_BF6 + 4 + 1;
-  localparam int START_BF7 = START_TW3 + 2;
+  localparam int START_BF7 = START_TW3 + 3;
   localparam int START_BF8 = START_BF7 + 2 + 1;
   localparam int START_SPLIT = START_BF8 + 1 + 1;
 
   // Each unit's position register runs this many cycles ahead of its input.
   localparam int AHEAD_BF = 1;
-  localparam int AHEAD_TW = 2;
+  localparam int AHEAD_TW = 3;
 
   // RESET
   logic [5:0] rst_copy;

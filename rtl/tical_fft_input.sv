@@ -35,7 +35,6 @@ module tical_fft_input (
   logic [6:0] kmin_in;
   logic [6:0] kmax_in;
   logic [23:0] pair_in;
-  logic [7:0] index_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -50,7 +49,6 @@ module tical_fft_input (
     kmin_in <= cfg_kmin;
     kmax_in <= cfg_kmax;
     pair_in <= sample_pair;
-    index_in <= sample_index;
   end
 
   assign slot_now = slot_copy[0];
@@ -101,22 +99,25 @@ module tical_fft_input (
   end
 
   // WINDOW COEFFICIENTS
-  // Samples 2m and 2m+1 take h(n) = 4096 - cos(2 pi n / 512), folded from the table.
+  // Samples 2m and 2m+1 take h(n) = 4096 - cos(2 pi n / 512), folded from the
+  // table. The table entry is found before the input register.
   logic [8:0] angle [2];
   logic [6:0] table_index [2];
+  logic [2:0] octant [2];
   logic [13:0] table_cos [2];
   logic [13:0] table_sin [2];
   logic [13:0] coefficient [2];
 
-  assign angle[0] = {index_in, 1'b0};
-  assign angle[1] = {index_in, 1'b1};
+  assign angle[0] = {sample_index, 1'b0};
+  assign angle[1] = {sample_index, 1'b1};
 
   for (genvar i = 0; i < 2; i++) begin : g_coefficient
-    logic [2:0] octant;
     logic [13:0] magnitude;
 
-    assign octant = angle[i][8:6];
-    assign table_index[i] = octant[0] ? 7'd64 - 7'(angle[i][5:0]) : 7'(angle[i][5:0]);
+    always_ff @(posedge clk) begin
+      octant[i] <= angle[i][8:6];
+      table_index[i] <= angle[i][6] ? 7'd64 - 7'(angle[i][5:0]) : 7'(angle[i][5:0]);
+    end
 
     tical_cos_table u_table (
       .index     (table_index[i]),
@@ -124,10 +125,10 @@ module tical_fft_input (
       .sin_value (table_sin[i])
     );
 
-    assign magnitude = (octant[0] ^ octant[1]) ? table_sin[i] : table_cos[i];
+    assign magnitude = (octant[i][0] ^ octant[i][1]) ? table_sin[i] : table_cos[i];
 
     always_ff @(posedge clk) begin
-      coefficient[i] <= (octant[1] ^ octant[2]) ? 14'd4096 + magnitude : 14'd4096 - magnitude;
+      coefficient[i] <= (octant[i][1] ^ octant[i][2]) ? 14'd4096 + magnitude : 14'd4096 - magnitude;
     end
   end
 

@@ -8,13 +8,14 @@ module tical_fft_lifo (
   input  logic        push_next,    // push in the next cycle
   input  logic        pop_next,     // pop in the next cycle
   input  logic [63:0] data_in,      // two copies of the pushed word
-  output logic [31:0] data_top
+  output logic [31:0] data_top      // top word, for a pop in this cycle
 );
 
   // DEPTH AND SELECTS
   // The selects of a cycle are registered from the depth it will have. A
   // write select is the enable of its word's clock gate, so the words need
-  // no load multiplexers.
+  // no load multiplexers. The read select of a cycle picks the word that
+  // will be on top in the cycle after it.
   logic [6:0] depth;
   logic [6:0] depth_next;
   logic push_now;
@@ -49,7 +50,7 @@ module tical_fft_lifo (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
       write_select[i] <= rst[i / 32] || (push_next && depth_next == 7'(i));
-      read_select[i] <= depth_next == 7'(i + 1);
+      read_select[i] <= pop_next ? depth_next == 7'(i + 2) : depth_next == 7'(i + 1);
     end
   end
 
@@ -74,11 +75,20 @@ module tical_fft_lifo (
     assign entry[i] = word;
   end
 
+  // TOP REGISTER
+  // The top word is read one cycle early. A word pushed in that cycle is not
+  // in its entry yet, so it is taken from the input instead.
+  logic [31:0] read_word;
+
   always_comb begin
-    data_top = 32'd0;
+    read_word = 32'd0;
     for (int i = 0; i < 64; i++) begin
-      data_top = data_top | (read_select[i] ? entry[i] : 32'd0);
+      read_word = read_word | (read_select[i] ? entry[i] : 32'd0);
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    data_top <= push_now ? data_in[63:32] : read_word;
   end
 
 endmodule

@@ -4,7 +4,7 @@ module tical_fft_twiddle #(
 ) (
   input  logic        clk,
   input  logic        gclk,
-  input  logic [7:0]  position,     // input word two cycles ahead
+  input  logic [7:0]  position,     // input word three cycles ahead
   input  logic [31:0] data_in,
   output logic [31:0] data_out,
   input  logic        sat_in,
@@ -19,81 +19,133 @@ module tical_fft_twiddle #(
   logic [1:0] quarter;
   logic [7:0] product;
   logic [8:0] angle;
+  logic [6:0] index;
+  logic [2:0] octant;
+  logic [6:0] table_index;
   logic overflow_first;
 
   assign quarter_offset = position[QUARTER_BITS-1:0];
   assign quarter = {position[QUARTER_BITS], position[QUARTER_BITS + 1]};
   assign product = (quarter[0] ? 8'(quarter_offset) : 8'd0)
                  + (quarter[1] ? 8'({quarter_offset, 1'b0}) : 8'd0);
+  assign angle = 9'(product) << (9 - LOG_SIZE);
+  assign index = angle[6] ? 7'd64 - 7'(angle[5:0]) : 7'(angle[5:0]);
 
-  // The product leaves two stages after the input, so the frame boundary of
-  // the overflow flag is at position 3.
+  // The product leaves three stages after the input, so the frame boundary
+  // of the overflow flag is at position 5.
   always_ff @(posedge clk) begin
-    angle <= 9'(product) << (9 - LOG_SIZE);
-    overflow_first <= position == 8'd3;
+    table_index <= index;
+    octant <= angle[8:6];
+    overflow_first <= position == 8'd5;
   end
 
-  logic [13:0] table_re;
-  logic [13:0] table_im;
-  logic [6:0] re_negative;
-  logic [6:0] re_double;
-  logic [6:0] re_single;
-  logic [6:0] im_negative;
-  logic [6:0] im_double;
-  logic [6:0] im_single;
+  // TABLE AND FOLD
+  logic [13:0] table_cos;
+  logic [13:0] table_sin;
+  logic table_negate_re;
+  logic table_negate_im;
+  logic [13:0] cos_magnitude;
+  logic [13:0] sin_magnitude;
+  logic negate_re;
+  logic negate_im;
 
   tical_fft_fold u_fold (
-    .angle      (angle),
-    .twiddle_re (table_re),
-    .twiddle_im (table_im)
+    .octant        (octant),
+    .index         (table_index),
+    .cos_magnitude (table_cos),
+    .sin_magnitude (table_sin),
+    .negate_re     (table_negate_re),
+    .negate_im     (table_negate_im)
   );
 
+  always_ff @(posedge clk) begin
+    cos_magnitude <= table_cos;
+    sin_magnitude <= table_sin;
+    negate_re <= table_negate_re;
+    negate_im <= table_negate_im;
+  end
+
+  // BOOTH DIGITS
+  // Flipping every digit sign negates a multiplier, so the part signs are
+  // applied to the digits and no negation is needed on the table values.
+  logic [6:0] cos_negative;
+  logic [6:0] cos_double;
+  logic [6:0] cos_single;
+  logic [6:0] sin_negative;
+  logic [6:0] sin_double;
+  logic [6:0] sin_single;
+  logic [6:0] re_negative;
+  logic [6:0] im_negative;
+
   tical_fft_booth u_booth_re (
-    .value    (table_re),
-    .negative (re_negative),
-    .double   (re_double),
-    .single   (re_single)
+    .value    (cos_magnitude),
+    .negative (cos_negative),
+    .double   (cos_double),
+    .single   (cos_single)
   );
 
   tical_fft_booth u_booth_im (
-    .value    (table_im),
-    .negative (im_negative),
-    .double   (im_double),
-    .single   (im_single)
+    .value    (sin_magnitude),
+    .negative (sin_negative),
+    .double   (sin_double),
+    .single   (sin_single)
   );
 
-  // TWIDDLE REGISTER
-  // The twiddle is held as Booth digits. Negating a digit negates its row, so
-  // -wi in the real part only flips the sign bits.
-  logic [6:0] wr_negative;
-  logic [6:0] wr_double;
-  logic [6:0] wr_single;
-  logic [6:0] wi_negative;
-  logic [6:0] wi_double;
-  logic [6:0] wi_single;
+  assign re_negative = cos_negative ^ {7{negate_re}};
+  assign im_negative = sin_negative ^ {7{negate_im}};
+
+  // DIGIT REGISTERS
+  // Every row set has its own copy of the digits, so that no digit flop
+  // drives more than one set of 17 row multiplexers. The copy for -wi in
+  // the real part holds the flipped signs.
+  (* keep *) logic [6:0] rr_negative;
+  (* keep *) logic [6:0] rr_double;
+  (* keep *) logic [6:0] rr_single;
+  (* keep *) logic [6:0] ir_negative;
+  (* keep *) logic [6:0] ir_double;
+  (* keep *) logic [6:0] ir_single;
+  (* keep *) logic [6:0] ii_negative;
+  (* keep *) logic [6:0] ii_double;
+  (* keep *) logic [6:0] ii_single;
+  (* keep *) logic [6:0] ri_negative;
+  (* keep *) logic [6:0] ri_double;
+  (* keep *) logic [6:0] ri_single;
 
   always_ff @(posedge gclk) begin
-    wr_negative <= re_negative;
-    wr_double <= re_double;
-    wr_single <= re_single;
-    wi_negative <= im_negative;
-    wi_double <= im_double;
-    wi_single <= im_single;
+    rr_negative <= re_negative;
+    rr_double <= cos_double;
+    rr_single <= cos_single;
   end
 
-  // PARTIAL PRODUCTS AND COMPRESSION
+  always_ff @(posedge gclk) begin
+    ir_negative <= re_negative;
+    ir_double <= cos_double;
+    ir_single <= cos_single;
+  end
+
+  always_ff @(posedge gclk) begin
+    ii_negative <= ~im_negative;
+    ii_double <= sin_double;
+    ii_single <= sin_single;
+  end
+
+  always_ff @(posedge gclk) begin
+    ri_negative <= im_negative;
+    ri_double <= sin_double;
+    ri_single <= sin_single;
+  end
+
+  // PARTIAL PRODUCTS AND FIRST COMPRESSION
+  // Each product's eight rows are reduced to two in four adder levels, and
+  // the four rows of each part are registered.
   localparam int WIDTH = 31;
 
   logic [WIDTH-1:0] rows_rr [8];
   logic [WIDTH-1:0] rows_ii [8];
   logic [WIDTH-1:0] rows_ri [8];
   logic [WIDTH-1:0] rows_ir [8];
-  logic [WIDTH-1:0] real_rows [16];
-  logic [WIDTH-1:0] imag_rows [16];
-  logic [WIDTH-1:0] real_sum;
-  logic [WIDTH-1:0] real_carry;
-  logic [WIDTH-1:0] imag_sum;
-  logic [WIDTH-1:0] imag_carry;
+  logic [WIDTH-1:0] rows_rr_round [8];
+  logic [WIDTH-1:0] rows_ri_round [8];
 
   tical_fft_booth_rows #(
     .WIDTH  (16),
@@ -101,9 +153,9 @@ module tical_fft_twiddle #(
     .OUT    (WIDTH)
   ) u_rows_rr (
     .multiplicand (data_in[15:0]),
-    .negative     (wr_negative),
-    .double       (wr_double),
-    .single       (wr_single),
+    .negative     (rr_negative),
+    .double       (rr_double),
+    .single       (rr_single),
     .rows         (rows_rr)
   );
 
@@ -113,9 +165,9 @@ module tical_fft_twiddle #(
     .OUT    (WIDTH)
   ) u_rows_ii (
     .multiplicand (data_in[31:16]),
-    .negative     (~wi_negative),
-    .double       (wi_double),
-    .single       (wi_single),
+    .negative     (ii_negative),
+    .double       (ii_double),
+    .single       (ii_single),
     .rows         (rows_ii)
   );
 
@@ -125,9 +177,9 @@ module tical_fft_twiddle #(
     .OUT    (WIDTH)
   ) u_rows_ri (
     .multiplicand (data_in[15:0]),
-    .negative     (wi_negative),
-    .double       (wi_double),
-    .single       (wi_single),
+    .negative     (ri_negative),
+    .double       (ri_double),
+    .single       (ri_single),
     .rows         (rows_ri)
   );
 
@@ -137,27 +189,84 @@ module tical_fft_twiddle #(
     .OUT    (WIDTH)
   ) u_rows_ir (
     .multiplicand (data_in[31:16]),
-    .negative     (wr_negative),
-    .double       (wr_double),
-    .single       (wr_single),
+    .negative     (ir_negative),
+    .double       (ir_double),
+    .single       (ir_single),
     .rows         (rows_ir)
   );
 
   // The rounding half of rhe(., 12) rides in a free bit of a constant row.
   for (genvar i = 0; i < 8; i++) begin : g_rows
     if (i == 7) begin : g_constant
-      assign real_rows[i] = rows_rr[i] | WIDTH'(2048);
-      assign imag_rows[i] = rows_ri[i] | WIDTH'(2048);
+      assign rows_rr_round[i] = rows_rr[i] | WIDTH'(2048);
+      assign rows_ri_round[i] = rows_ri[i] | WIDTH'(2048);
     end else begin : g_product
-      assign real_rows[i] = rows_rr[i];
-      assign imag_rows[i] = rows_ri[i];
+      assign rows_rr_round[i] = rows_rr[i];
+      assign rows_ri_round[i] = rows_ri[i];
     end
-    assign real_rows[8 + i] = rows_ii[i];
-    assign imag_rows[8 + i] = rows_ir[i];
   end
 
+  logic [WIDTH-1:0] part_sum [4];
+  logic [WIDTH-1:0] part_carry [4];
+
   tical_fft_csa #(
-    .ROWS  (16),
+    .ROWS  (8),
+    .WIDTH (WIDTH)
+  ) u_csa_rr (
+    .addend (rows_rr_round),
+    .sum    (part_sum[0]),
+    .carry  (part_carry[0])
+  );
+
+  tical_fft_csa #(
+    .ROWS  (8),
+    .WIDTH (WIDTH)
+  ) u_csa_ii (
+    .addend (rows_ii),
+    .sum    (part_sum[1]),
+    .carry  (part_carry[1])
+  );
+
+  tical_fft_csa #(
+    .ROWS  (8),
+    .WIDTH (WIDTH)
+  ) u_csa_ri (
+    .addend (rows_ri_round),
+    .sum    (part_sum[2]),
+    .carry  (part_carry[2])
+  );
+
+  tical_fft_csa #(
+    .ROWS  (8),
+    .WIDTH (WIDTH)
+  ) u_csa_ir (
+    .addend (rows_ir),
+    .sum    (part_sum[3]),
+    .carry  (part_carry[3])
+  );
+
+  logic [WIDTH-1:0] real_rows [4];
+  logic [WIDTH-1:0] imag_rows [4];
+
+  always_ff @(posedge gclk) begin
+    real_rows[0] <= part_sum[0];
+    real_rows[1] <= part_carry[0];
+    real_rows[2] <= part_sum[1];
+    real_rows[3] <= part_carry[1];
+    imag_rows[0] <= part_sum[2];
+    imag_rows[1] <= part_carry[2];
+    imag_rows[2] <= part_sum[3];
+    imag_rows[3] <= part_carry[3];
+  end
+
+  // SECOND COMPRESSION
+  logic [WIDTH-1:0] real_sum;
+  logic [WIDTH-1:0] real_carry;
+  logic [WIDTH-1:0] imag_sum;
+  logic [WIDTH-1:0] imag_carry;
+
+  tical_fft_csa #(
+    .ROWS  (4),
     .WIDTH (WIDTH)
   ) u_csa_real (
     .addend (real_rows),
@@ -166,7 +275,7 @@ module tical_fft_twiddle #(
   );
 
   tical_fft_csa #(
-    .ROWS  (16),
+    .ROWS  (4),
     .WIDTH (WIDTH)
   ) u_csa_imag (
     .addend (imag_rows),

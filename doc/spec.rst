@@ -255,8 +255,9 @@ term            definition
 ``j1``          ``(f CI) >> 8``
 =============== ==========================================
 
-Each term is summed over the pairs in 64-bit registers into ``S0, S2, T2, T4,
-L2, R0, R2, J1``. With ``u = f / 256`` the model is ``CR = a0 s + a2 q`` and
+Each term is summed over the pairs into ``S0, S2, T2, T4, L2, R0, R2, J1`` in
+35-bit registers, since every term is below 2^27 in magnitude and at most 124
+pairs are summed. With ``u = f / 256`` the model is ``CR = a0 s + a2 q`` and
 ``CI = b1 l``, because each bin's signal puts its image on the other bin, so a
 pair's cross sum is ``PA c(f1) + PB c(f2)`` with ``c(u) = a0 + a2 u^2 + j b1 u``.
 The rows are weighted by the stronger bin's ``u^2`` (real part) and ``u``
@@ -284,7 +285,8 @@ limited to ``2^23 - 1``. The quiet and singular tests keep every divisor above
 zero. The cross and skew sums can exceed ``S0`` slightly, so the solver keeps
 32 bits of each normalized sum. Every product above is exact (at most 62 bits after
 normalization). One shared sequential multiplier and divider solve the
-equations in well under 4,096 cycles, the shortest window.
+equations in 288 cycles from the end of the sums to the post, well inside the
+4,096 cycles of the shortest window.
 
 Results and constants
 ---------------------

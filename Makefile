@@ -14,14 +14,19 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Synthesis maps to LVT alone, so that SLVT comes only from timing repair.
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
+# A trial can run on its own copy of the RTL (make freeze), so that edits
+# landing in rtl/ do not restart its synthesis.
+FROZEN_RTL := $(wildcard $(WORK)/rtl/*.sv)
+
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	TICAL_ROOT=$(CURDIR) \
 	WORK_HOME=$(WORK) \
 	NUM_CORES=8 \
-	DONT_USE_CELLS="$(DONT_USE)"
+	DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(FROZEN_RTL),VERILOG_FILES="$(FROZEN_RTL)")
 
-.PHONY: synth floorplan place global-place ci-flow ci-check check-floorplan report-place early clean
+.PHONY: synth floorplan place global-place ci-flow ci-check check-floorplan report-place early freeze clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -70,6 +75,10 @@ report-place:
 
 early:
 	signoff run signoff/tical.toml --early $(PLACED) --out build/flow/early
+
+freeze:
+	mkdir -p $(WORK)/rtl
+	cp rtl/*.sv $(WORK)/rtl/
 
 clean:
 	rm -rf $(WORK)

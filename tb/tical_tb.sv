@@ -844,7 +844,7 @@ module tical_tb;
   // a gap come first inside the same spacing.
   task automatic send_frames(int first, int count, bit partials);
     for (int frame = first; frame < first + count; frame++) begin
-      int lead = 0;
+      int preamble = 0;
       if (partials) begin
         int part = $urandom_range(31, 1);
         int gap = $urandom_range(4, 1);
@@ -854,10 +854,10 @@ module tical_tb;
           clk_step();
         end
         idle(gap);
-        lead = part + gap;
+        preamble = part + gap;
       end
       send_frame(frame);
-      idle(case_spacing - 32 - lead);
+      idle(case_spacing - 32 - preamble);
     end
   endtask
 
@@ -1347,7 +1347,7 @@ module tical_tb;
 
   task automatic run_core_reset();
     int offsets [$];
-    longint lead = 0;
+    longint post_delay = 0;
 
     // mid-traffic reset, with packets answered inside it
     traffic_start();
@@ -1380,10 +1380,10 @@ module tical_tb;
       longint target;
       if (offsets[i] >= 0) begin
         wait_post(case_limit(case_window + 2));
-        lead = post_cycles[post_cycles.size() - 1] - core_release_cycle;
+        post_delay = post_cycles[post_cycles.size() - 1] - core_release_cycle;
         target = post_cycles[post_cycles.size() - 1] + longint'(offsets[i]);
       end else
-        target = core_release_cycle + lead + longint'(offsets[i]);
+        target = core_release_cycle + post_delay + longint'(offsets[i]);
       while (cycle < target)
         clk_step();
       core_reset(CORE_RESET_MIN);

@@ -24,6 +24,8 @@
     "rtl/tical_ram_delay.sv",
     "rtl/tical_ram_spectrum.sv",
     "rtl/tical_regress.sv",
+    "rtl/tical_regress_booth.sv",
+    "rtl/tical_regress_copies.sv",
     "rtl/tical_reset_sync.sv",
     "rtl/tical_reset_tree.sv",
     "rtl/tical_specbuf.sv",

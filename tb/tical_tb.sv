@@ -1396,13 +1396,18 @@ module tical_tb;
     wait_cycles(SETTLE);
     run_case("fit_range", 1'b0, 1'b0, 1'b0);
 
-    // a minimum reset, then the first frame on the first cycle it allows
+    // A minimum reset, then a frame on the first cycle it allows. Capture waits
+    // for the first snapshot after a core reset, so that frame is lost and the
+    // case must still come out exact from the frames that follow it.
     load_case("tone_clean");
     configure_case();
     wait_cycles(SETTLE);
     core_reset(CORE_RESET_MIN);
     after_core_reset();
     plan_case(case_windows, 1'b0);
+    send_frame(case_frames - 1);
+    frames_sent--;
+    idle(case_spacing - 32);
     send_frames(0, case_frames, 1'b0);
     wait_plan(case_limit(0));
     plan_commit();

@@ -27,7 +27,7 @@ module tical_fft (
   // PIPELINE SCHEDULE
   // Cycle 0 is the first cycle of a slot at the input register. The constants
   // give the cycle at which word 0 of the frame is at each unit's input.
-  localparam int START_BF1 = 3;
+  localparam int START_BF1 = 4;
   localparam int START_BF2 = START_BF1 + 128 + 1;
   localparam int START_TW1 = START_BF2 + 64 + 1;
   localparam int START_BF3 = START_TW1 + 3;
@@ -57,7 +57,7 @@ module tical_fft (
 
   // INPUT STAGE
   logic slot_now;
-  logic slot_tags;
+  logic [1:0] slot_tags;
   logic accept_now;
   logic new_valid;
   logic new_first;
@@ -124,12 +124,17 @@ module tical_fft (
   end
 
   always_ff @(posedge clk) begin
-    if (slot_tags) begin
+    if (slot_tags[0]) begin
       scale_one <= new_scale[8:5];
       first_one <= new_first;
       last_one <= new_last;
       kmin_one <= new_kmin;
       kmax_one <= new_kmax;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_tags[1]) begin
       first_two <= first_one;
       last_two <= last_one;
       kmin_two <= kmin_one;
@@ -229,21 +234,21 @@ module tical_fft (
       position_bf6 <= 8'd0;
       position_tw3 <= 8'd0;
       position_bf7 <= 8'd0;
-      position_bf8 <= 8'd0;
     end else begin
       position_tw2 <= position_bf4 + step(AHEAD_TW, START_TW2, AHEAD_BF, START_BF4);
       position_bf5 <= position_tw2 + step(AHEAD_BF, START_BF5, AHEAD_TW, START_TW2);
       position_bf6 <= position_bf5 + step(AHEAD_BF, START_BF6, AHEAD_BF, START_BF5);
       position_tw3 <= position_bf6 + step(AHEAD_TW, START_TW3, AHEAD_BF, START_BF6);
       position_bf7 <= position_tw3 + step(AHEAD_BF, START_BF7, AHEAD_TW, START_TW3);
-      position_bf8 <= position_bf7 + step(AHEAD_BF, START_BF8, AHEAD_BF, START_BF7);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_copy[3]) begin
+      position_bf8 <= 8'd0;
       position_split <= 8'd0;
     end else begin
+      position_bf8 <= position_bf7 + step(AHEAD_BF, START_BF8, AHEAD_BF, START_BF7);
       position_split <= position_bf8 + step(AHEAD_BF, START_SPLIT, AHEAD_BF, START_BF8);
     end
   end
@@ -547,7 +552,7 @@ module tical_fft (
     .data_out (bf7_delay_out)
   );
 
-  logic [63:0] bf8_out;
+  logic [95:0] bf8_out;
   logic [31:0] bf8_delay_in;
   logic [31:0] bf8_delay_out;
   logic sat_bf8;
@@ -555,7 +560,7 @@ module tical_fft (
   tical_fft_bf #(
     .LOG_DELAY (0),
     .EVEN      (1'b1),
-    .COPIES    (2)
+    .COPIES    (3)
   ) u_bf8 (
     .clk       (clk),
     .gclk      (gclk_back),

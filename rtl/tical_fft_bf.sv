@@ -18,26 +18,28 @@ module tical_fft_bf #(
 
   // SELECTS
   // The overflow flag is registered with the output, one word behind the
-  // input, so its frame boundary is at position 1.
+  // input, so its frame boundary is at position 1. The input swap has a
+  // select copy for each byte and the rounding one for each part, so that
+  // no copy drives more than 48 gate inputs.
   (* keep *) logic [3:0] combine;
-  (* keep *) logic [1:0] rotate;
-  (* keep *) logic [1:0] scale_copy;
+  (* keep *) logic [4:0] rotate;
+  (* keep *) logic [3:0] scale_copy;
   logic overflow_first;
 
   always_ff @(posedge clk) begin
     combine <= {4{position[LOG_DELAY]}};
     overflow_first <= position == 8'd1;
     if (position == 8'd0) begin
-      scale_copy <= {2{scale}};
+      scale_copy <= {4{scale}};
     end
   end
 
   if (EVEN) begin : g_rotate
     always_ff @(posedge clk) begin
-      rotate <= {2{position[LOG_DELAY + 1]}};
+      rotate <= {5{position[LOG_DELAY + 1]}};
     end
   end else begin : g_no_rotate
-    assign rotate = 2'b00;
+    assign rotate = 5'b00000;
   end
 
   // ROUNDING
@@ -73,16 +75,18 @@ module tical_fft_bf #(
 
   assign top_re = delay_out[15:0];
   assign top_im = delay_out[31:16];
-  assign bottom_re = rotate[0] ? data_in[31:16] : data_in[15:0];
-  assign bottom_im = rotate[0] ? data_in[15:0] : data_in[31:16];
+  assign bottom_re[7:0] = rotate[0] ? data_in[23:16] : data_in[7:0];
+  assign bottom_re[15:8] = rotate[1] ? data_in[31:24] : data_in[15:8];
+  assign bottom_im[7:0] = rotate[2] ? data_in[7:0] : data_in[23:16];
+  assign bottom_im[15:8] = rotate[3] ? data_in[15:8] : data_in[31:24];
 
   assign sum_re = round16(17'(top_re) + 17'(bottom_re), scale_copy[0]);
-  assign plus_im = round16(17'(top_im) + 17'(bottom_im), scale_copy[0]);
-  assign dif_re = round16(17'(top_re) - 17'(bottom_re), scale_copy[1]);
-  assign minus_im = round16(17'(top_im) - 17'(bottom_im), scale_copy[1]);
+  assign plus_im = round16(17'(top_im) + 17'(bottom_im), scale_copy[1]);
+  assign dif_re = round16(17'(top_re) - 17'(bottom_re), scale_copy[2]);
+  assign minus_im = round16(17'(top_im) - 17'(bottom_im), scale_copy[3]);
 
-  assign sum = rotate[1] ? {minus_im[15:0], sum_re[15:0]} : {plus_im[15:0], sum_re[15:0]};
-  assign dif = rotate[1] ? {plus_im[15:0], dif_re[15:0]} : {minus_im[15:0], dif_re[15:0]};
+  assign sum = rotate[4] ? {minus_im[15:0], sum_re[15:0]} : {plus_im[15:0], sum_re[15:0]};
+  assign dif = rotate[4] ? {plus_im[15:0], dif_re[15:0]} : {minus_im[15:0], dif_re[15:0]};
 
   // COMMUTATOR
   logic overflow;

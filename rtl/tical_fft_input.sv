@@ -12,9 +12,9 @@ module tical_fft_input (
   input  logic [8:0]  cfg_scale,
   input  logic [6:0]  cfg_kmin,
   input  logic [6:0]  cfg_kmax,
-  input  logic [7:0]  position,     // pair at the window multiplier in the next cycle
+  input  logic [7:0]  position,     // pair at the window multiplier two cycles later
   output logic        slot_now,     // first cycle of a slot at the input register
-  output logic        slot_tags,    // copy of slot_now for the tag queue
+  output logic [1:0]  slot_tags,    // copies of slot_now for the tag queue
   output logic        accept_now,   // high with slot_now for a valid frame
   output logic        tag_valid,
   output logic        tag_first,
@@ -27,7 +27,7 @@ module tical_fft_input (
 );
 
   // INPUT REGISTERS
-  (* keep *) logic [3:0] slot_copy;
+  (* keep *) logic [4:0] slot_copy;
   logic valid_in;
   logic enable_in;
   logic [7:0] window_in;
@@ -35,12 +35,13 @@ module tical_fft_input (
   logic [6:0] kmin_in;
   logic [6:0] kmax_in;
   logic [23:0] pair_in;
+  logic [7:0] index_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_copy <= 4'b0000;
+      slot_copy <= 5'b00000;
     end else begin
-      slot_copy <= {4{slot_start}};
+      slot_copy <= {5{slot_start}};
     end
     valid_in <= frame_valid;
     enable_in <= cfg_enable;
@@ -49,10 +50,11 @@ module tical_fft_input (
     kmin_in <= cfg_kmin;
     kmax_in <= cfg_kmax;
     pair_in <= sample_pair;
+    index_in <= sample_index;
   end
 
   assign slot_now = slot_copy[0];
-  assign slot_tags = slot_copy[3];
+  assign slot_tags = slot_copy[4:3];
   assign accept_now = valid_in & enable_in;
 
   // WINDOW COUNTING
@@ -100,40 +102,55 @@ module tical_fft_input (
 
   // WINDOW COEFFICIENTS
   // Samples 2m and 2m+1 take h(n) = 4096 - cos(2 pi n / 512), folded from the
-  // table. The table entry is found before the input register.
-  logic [8:0] angle [2];
-  logic [6:0] table_index [2];
-  logic [2:0] octant [2];
-  logic [13:0] table_cos [2];
-  logic [13:0] table_sin [2];
+  // table. The table output is registered before the subtraction, so the
+  // samples wait one cycle for it.
   logic [13:0] coefficient [2];
 
-  assign angle[0] = {sample_index, 1'b0};
-  assign angle[1] = {sample_index, 1'b1};
-
   for (genvar i = 0; i < 2; i++) begin : g_coefficient
+    logic [13:0] fold_cos;
+    logic [13:0] fold_sin;
+    logic fold_swap;
+    logic fold_negate;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic fold_negate_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [13:0] table_cos;
+    logic [13:0] table_sin;
+    logic swap;
+    logic negate;
     logic [13:0] magnitude;
 
-    always_ff @(posedge clk) begin
-      octant[i] <= angle[i][8:6];
-      table_index[i] <= angle[i][6] ? 7'd64 - 7'(angle[i][5:0]) : 7'(angle[i][5:0]);
-    end
-
-    tical_cos_table u_table (
-      .index     (table_index[i]),
-      .cos_value (table_cos[i]),
-      .sin_value (table_sin[i])
+    tical_fft_fold u_fold (
+      .angle     ({index_in, 1'(i)}),
+      .table_cos (fold_cos),
+      .table_sin (fold_sin),
+      .swap      (fold_swap),
+      .negate_re (fold_negate),
+      .negate_im (fold_negate_im)
     );
 
-    assign magnitude = (octant[i][0] ^ octant[i][1]) ? table_sin[i] : table_cos[i];
+    always_ff @(posedge clk) begin
+      table_cos <= fold_cos;
+      table_sin <= fold_sin;
+      swap <= fold_swap;
+      negate <= fold_negate;
+    end
+
+    assign magnitude = swap ? table_sin : table_cos;
 
     always_ff @(posedge clk) begin
-      coefficient[i] <= (octant[i][1] ^ octant[i][2]) ? 14'd4096 + magnitude : 14'd4096 - magnitude;
+      coefficient[i] <= negate ? 14'd4096 + magnitude : 14'd4096 - magnitude;
     end
   end
 
   // SAMPLE DIGITS
   // The samples are held as Booth digits for the window multiply.
+  logic [23:0] pair_wait;
+
+  always_ff @(posedge clk) begin
+    pair_wait <= pair_in;
+  end
+
   logic [5:0] digit_negative [2];
   logic [5:0] digit_double [2];
   logic [5:0] digit_single [2];
@@ -145,7 +162,7 @@ module tical_fft_input (
     tical_fft_booth #(
       .DIGITS (6)
     ) u_booth (
-      .value    (pair_in[12 * i +: 12]),
+      .value    (pair_wait[12 * i +: 12]),
       .negative (digit_negative[i]),
       .double   (digit_double[i]),
       .single   (digit_single[i])
@@ -233,10 +250,10 @@ module tical_fft_input (
     overflow <= windowed[0][16] | windowed[1][16];
   end
 
-  // Word 0 leaves the window in cycle 3, so the frame boundary of the
-  // overflow flag is at position 2.
+  // Word 0 leaves the window in cycle 4, so the frame boundary of the
+  // overflow flag is at position 3.
   always_ff @(posedge clk) begin
-    overflow_first <= position == 8'd2;
+    overflow_first <= position == 8'd3;
   end
 
   tical_fft_sat u_sat (

@@ -19,6 +19,7 @@ module tical_fft_lifo (
   logic [6:0] depth;
   logic [6:0] depth_next;
   logic push_now;
+  (* keep *) logic [3:0] bypass;
   logic pop_now;
   logic [63:0] write_select;
   logic [63:0] read_select;
@@ -39,10 +40,12 @@ module tical_fft_lifo (
     if (rst[0]) begin
       depth <= 7'd0;
       push_now <= 1'b0;
+      bypass <= 4'b0000;
       pop_now <= 1'b0;
     end else begin
       depth <= depth_next;
       push_now <= push_next;
+      bypass <= {4{push_next}};
       pop_now <= pop_next;
     end
   end
@@ -88,7 +91,9 @@ module tical_fft_lifo (
   end
 
   always_ff @(posedge gclk) begin
-    data_top <= push_now ? data_in[63:32] : read_word;
+    for (int i = 0; i < 4; i++) begin
+      data_top[8 * i +: 8] <= bypass[i] ? data_in[32 + 8 * i +: 8] : read_word[8 * i +: 8];
+    end
   end
 
 endmodule

@@ -18,27 +18,31 @@ module tical_fft_ram_delay #(
   localparam int ROW_BITS = LOG_DEPTH - 1;
 
   // ADDRESSES
-  // Rows are written and read in the even cycles. The write row trails the
-  // read row by two, so a row is never read and written in the same cycle.
+  // Rows are read in the even cycles and written in the odd ones, so a row
+  // is never read and written in the same cycle.
   logic [ROW_BITS-1:0] row;
-  (* keep *) logic [1:0] odd_word;
+  (* keep *) logic [3:0] odd_word;
 
   assign row = position[ROW_BITS:1];
 
   always_ff @(posedge clk) begin
-    odd_word <= {2{position[0]}};
+    odd_word <= {4{position[0]}};
     ram_ren <= ~position[0];
-    ram_wen <= ~position[0];
+    ram_wen <= position[0];
     ram_raddr <= 6'(ROW_BITS'(row + 1'b1));
     ram_waddr <= 6'(ROW_BITS'(row - 1'b1));
   end
 
   // WRITE PAIR
+  // The butterfly output is registered once beside the butterfly before it
+  // travels to the RAM pins, and the write moves to the odd cycles with it.
+  logic [31:0] hold_in;
   logic [31:0] hold_new;
   logic [31:0] hold_old;
 
   always_ff @(posedge gclk) begin
-    hold_new <= delay_in;
+    hold_in <= delay_in;
+    hold_new <= hold_in;
     hold_old <= hold_new;
   end
 
@@ -52,9 +56,13 @@ module tical_fft_ram_delay #(
 
   always_ff @(posedge gclk) begin
     if (odd_word[0]) begin
-      out_next <= ram_rdata[63:32];
+      out_next[15:0] <= ram_rdata[47:32];
     end
-    out_now <= odd_word[1] ? ram_rdata[31:0] : out_next;
+    if (odd_word[1]) begin
+      out_next[31:16] <= ram_rdata[63:48];
+    end
+    out_now[15:0] <= odd_word[2] ? ram_rdata[15:0] : out_next[15:0];
+    out_now[31:16] <= odd_word[3] ? ram_rdata[31:16] : out_next[31:16];
   end
 
   assign delay_out = out_now;

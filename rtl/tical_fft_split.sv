@@ -7,7 +7,7 @@ module tical_fft_split (
   input  logic [7:0]  position,     // output word of BF8 in the next cycle
   input  logic        frame_valid,  // frame tags, taken before the first pair
   input  logic        scale,
-  input  logic [63:0] data_in,      // two copies of the BF8 output
+  input  logic [95:0] data_in,      // three copies of the BF8 output, two for the LIFO
   output logic        pair_we,
   output logic [6:0]  pair_addr,
   output logic [63:0] pair_data,
@@ -48,8 +48,8 @@ module tical_fft_split (
   // The bins of a word are formed two cycles after it leaves BF8, so the
   // frame's tags are taken at position 2, its saturation boundary is at 3
   // and frame_end follows at 4.
-  (* keep *) logic [1:0] swap;
-  (* keep *) logic [3:0] scale_copy;
+  (* keep *) logic [15:0] swap;
+  (* keep *) logic [7:0] scale_copy;
   logic [6:0] index_now;
   logic [6:0] index_sum;
   logic [6:0] index_out;
@@ -60,13 +60,13 @@ module tical_fft_split (
   logic overflow_first;
 
   always_ff @(posedge clk) begin
-    swap <= {2{position[0]}};
+    swap <= {16{position[0]}};
     index_now <= pair_index;
     index_sum <= index_now;
     index_out <= index_sum;
     overflow_first <= position == 8'd3;
     if (position == 8'd2) begin
-      scale_copy <= {4{scale}};
+      scale_copy <= {8{scale}};
     end
   end
 
@@ -101,7 +101,7 @@ module tical_fft_split (
     .frame_next (position == 8'd0),
     .push_next  (push_next),
     .pop_next   (pop_next),
-    .data_in    (data_in),
+    .data_in    (data_in[63:0]),
     .data_top   (popped)
   );
 
@@ -115,10 +115,16 @@ module tical_fft_split (
   logic [16:0] odd_re;
   logic [16:0] odd_im;
 
-  assign a_re = swap[0] ? popped[15:0] : data_in[15:0];
-  assign a_im = swap[0] ? popped[31:16] : data_in[31:16];
-  assign b_re = swap[1] ? data_in[15:0] : popped[15:0];
-  assign b_im = swap[1] ? data_in[31:16] : popped[31:16];
+  logic [31:0] word;
+
+  assign word = data_in[95:64];
+
+  for (genvar i = 0; i < 4; i++) begin : g_swap
+    assign a_re[4 * i +: 4] = swap[i] ? popped[4 * i +: 4] : word[4 * i +: 4];
+    assign a_im[4 * i +: 4] = swap[4 + i] ? popped[16 + 4 * i +: 4] : word[16 + 4 * i +: 4];
+    assign b_re[4 * i +: 4] = swap[8 + i] ? word[4 * i +: 4] : popped[4 * i +: 4];
+    assign b_im[4 * i +: 4] = swap[12 + i] ? word[16 + 4 * i +: 4] : popped[16 + 4 * i +: 4];
+  end
 
   always_ff @(posedge gclk) begin
     even_re <= 17'(a_re) + 17'(b_re);
@@ -129,7 +135,8 @@ module tical_fft_split (
 
   // TWIDDLE W512^k
   // k is 1 to 127, so only octants 0 and 1 occur and both parts are taken
-  // as magnitudes, cos and sin. The register holds their Booth digits.
+  // as magnitudes, cos and sin. The swap has its own select copies, and each
+  // row set has its own copy of the digits.
   logic [6:0] table_index;
   logic [13:0] table_cos;
   logic [13:0] table_sin;
@@ -141,6 +148,11 @@ module tical_fft_split (
   logic [6:0] sin_negative;
   logic [6:0] sin_double;
   logic [6:0] sin_single;
+  (* keep *) logic [1:0] fold;
+
+  always_ff @(posedge clk) begin
+    fold <= {2{pair_index[6]}};
+  end
 
   assign table_index = index_now[6] ? 7'd0 - index_now : index_now;
 
@@ -150,8 +162,8 @@ module tical_fft_split (
     .sin_value (table_sin)
   );
 
-  assign cos_value = index_now[6] ? table_sin : table_cos;
-  assign sin_value = index_now[6] ? table_cos : table_sin;
+  assign cos_value = fold[0] ? table_sin : table_cos;
+  assign sin_value = fold[1] ? table_cos : table_sin;
 
   tical_fft_booth u_booth_cos (
     .value    (cos_value),
@@ -167,20 +179,41 @@ module tical_fft_split (
     .single   (sin_single)
   );
 
-  logic [6:0] c_negative;
-  logic [6:0] c_double;
-  logic [6:0] c_single;
-  logic [6:0] s_negative;
-  logic [6:0] s_double;
-  logic [6:0] s_single;
+  (* keep *) logic [6:0] rc_negative;
+  (* keep *) logic [6:0] rc_double;
+  (* keep *) logic [6:0] rc_single;
+  (* keep *) logic [6:0] ic_negative;
+  (* keep *) logic [6:0] ic_double;
+  (* keep *) logic [6:0] ic_single;
+  (* keep *) logic [6:0] is_negative;
+  (* keep *) logic [6:0] is_double;
+  (* keep *) logic [6:0] is_single;
+  (* keep *) logic [6:0] rs_negative;
+  (* keep *) logic [6:0] rs_double;
+  (* keep *) logic [6:0] rs_single;
 
   always_ff @(posedge gclk) begin
-    c_negative <= cos_negative;
-    c_double <= cos_double;
-    c_single <= cos_single;
-    s_negative <= sin_negative;
-    s_double <= sin_double;
-    s_single <= sin_single;
+    rc_negative <= cos_negative;
+    rc_double <= cos_double;
+    rc_single <= cos_single;
+  end
+
+  always_ff @(posedge gclk) begin
+    ic_negative <= cos_negative;
+    ic_double <= cos_double;
+    ic_single <= cos_single;
+  end
+
+  always_ff @(posedge gclk) begin
+    is_negative <= sin_negative;
+    is_double <= sin_double;
+    is_single <= sin_single;
+  end
+
+  always_ff @(posedge gclk) begin
+    rs_negative <= ~sin_negative;
+    rs_double <= sin_double;
+    rs_single <= sin_single;
   end
 
   // PRODUCT P = W512^k O, EXACT
@@ -205,9 +238,9 @@ module tical_fft_split (
     .OUT    (WIDTH)
   ) u_rows_rc (
     .multiplicand (odd_re),
-    .negative     (c_negative),
-    .double       (c_double),
-    .single       (c_single),
+    .negative     (rc_negative),
+    .double       (rc_double),
+    .single       (rc_single),
     .rows         (rows_rc)
   );
 
@@ -217,9 +250,9 @@ module tical_fft_split (
     .OUT    (WIDTH)
   ) u_rows_is (
     .multiplicand (odd_im),
-    .negative     (s_negative),
-    .double       (s_double),
-    .single       (s_single),
+    .negative     (is_negative),
+    .double       (is_double),
+    .single       (is_single),
     .rows         (rows_is)
   );
 
@@ -229,9 +262,9 @@ module tical_fft_split (
     .OUT    (WIDTH)
   ) u_rows_ic (
     .multiplicand (odd_im),
-    .negative     (c_negative),
-    .double       (c_double),
-    .single       (c_single),
+    .negative     (ic_negative),
+    .double       (ic_double),
+    .single       (ic_single),
     .rows         (rows_ic)
   );
 
@@ -241,9 +274,9 @@ module tical_fft_split (
     .OUT    (WIDTH)
   ) u_rows_rs (
     .multiplicand (odd_re),
-    .negative     (~s_negative),
-    .double       (s_double),
-    .single       (s_single),
+    .negative     (rs_negative),
+    .double       (rs_double),
+    .single       (rs_single),
     .rows         (rows_rs)
   );
 
@@ -325,7 +358,7 @@ module tical_fft_split (
   assign even_im_scaled = {{3{delayed_im[16]}}, delayed_im, 12'd0};
 
   for (genvar i = 0; i < 4; i++) begin : g_half
-    assign half[i] = scale_copy[i] ? WIDTH'(8192) : WIDTH'(4096);
+    assign half[i] = scale_copy[4 + i] ? WIDTH'(8192) : WIDTH'(4096);
   end
 
   assign low_re = bin16(even_re_scaled + pim_sum_reg + pim_carry_reg + half[0], scale_copy[0]);

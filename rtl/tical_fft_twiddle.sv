@@ -19,55 +19,56 @@ module tical_fft_twiddle #(
   logic [1:0] quarter;
   logic [7:0] product;
   logic [8:0] angle;
-  logic [6:0] index;
-  logic [2:0] octant;
-  logic [6:0] table_index;
   logic overflow_first;
 
   assign quarter_offset = position[QUARTER_BITS-1:0];
   assign quarter = {position[QUARTER_BITS], position[QUARTER_BITS + 1]};
   assign product = (quarter[0] ? 8'(quarter_offset) : 8'd0)
                  + (quarter[1] ? 8'({quarter_offset, 1'b0}) : 8'd0);
-  assign angle = 9'(product) << (9 - LOG_SIZE);
-  assign index = angle[6] ? 7'd64 - 7'(angle[5:0]) : 7'(angle[5:0]);
 
   // The product leaves three stages after the input, so the frame boundary
   // of the overflow flag is at position 5.
   always_ff @(posedge clk) begin
-    table_index <= index;
-    octant <= angle[8:6];
+    angle <= 9'(product) << (9 - LOG_SIZE);
     overflow_first <= position == 8'd5;
   end
 
-  // TABLE AND FOLD
+  // TABLE REGISTER
+  // The table is read straight from the angle and its output is registered,
+  // so that no flop drives the table decoder.
+  logic [13:0] fold_cos;
+  logic [13:0] fold_sin;
+  logic fold_swap;
+  logic fold_negate_re;
+  logic fold_negate_im;
   logic [13:0] table_cos;
   logic [13:0] table_sin;
-  logic table_negate_re;
-  logic table_negate_im;
-  logic [13:0] cos_magnitude;
-  logic [13:0] sin_magnitude;
+  (* keep *) logic [1:0] swap;
   logic negate_re;
   logic negate_im;
 
   tical_fft_fold u_fold (
-    .octant        (octant),
-    .index         (table_index),
-    .cos_magnitude (table_cos),
-    .sin_magnitude (table_sin),
-    .negate_re     (table_negate_re),
-    .negate_im     (table_negate_im)
+    .angle     (angle),
+    .table_cos (fold_cos),
+    .table_sin (fold_sin),
+    .swap      (fold_swap),
+    .negate_re (fold_negate_re),
+    .negate_im (fold_negate_im)
   );
 
   always_ff @(posedge clk) begin
-    cos_magnitude <= table_cos;
-    sin_magnitude <= table_sin;
-    negate_re <= table_negate_re;
-    negate_im <= table_negate_im;
+    table_cos <= fold_cos;
+    table_sin <= fold_sin;
+    swap <= {2{fold_swap}};
+    negate_re <= fold_negate_re;
+    negate_im <= fold_negate_im;
   end
 
   // BOOTH DIGITS
   // Flipping every digit sign negates a multiplier, so the part signs are
   // applied to the digits and no negation is needed on the table values.
+  logic [13:0] cos_magnitude;
+  logic [13:0] sin_magnitude;
   logic [6:0] cos_negative;
   logic [6:0] cos_double;
   logic [6:0] cos_single;
@@ -76,6 +77,9 @@ module tical_fft_twiddle #(
   logic [6:0] sin_single;
   logic [6:0] re_negative;
   logic [6:0] im_negative;
+
+  assign cos_magnitude = swap[0] ? table_sin : table_cos;
+  assign sin_magnitude = swap[1] ? table_cos : table_sin;
 
   tical_fft_booth u_booth_re (
     .value    (cos_magnitude),

@@ -1,5 +1,5 @@
 # UNIT TESTS AND FUNCTIONAL SIGN-OFF
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: test model-test signoff-function cases
 
@@ -11,6 +11,6 @@ cases:
 	git diff --exit-code --stat tests/cases
 
 signoff-function:
-	signoff run signoff/tical.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+	signoff run signoff/tical.toml --only $(SIGNOFF_FUNCTION) -j 8 --out build/signoff/function
 
 test: model-test signoff-function

@@ -135,11 +135,15 @@ module tical_fft_split (
 
   // TWIDDLE W512^k
   // k is 1 to 127, so only octants 0 and 1 occur and both parts are taken
-  // as magnitudes, cos and sin. The swap has its own select copies, and each
-  // row set has its own copy of the digits.
+  // as magnitudes, cos and sin. The table is read from the position and its
+  // output registered with index_now, so that no flop drives the table
+  // decoder. Each row set has its own copy of the digits.
   logic [6:0] table_index;
+  logic [13:0] fold_cos;
+  logic [13:0] fold_sin;
   logic [13:0] table_cos;
   logic [13:0] table_sin;
+  (* keep *) logic [1:0] fold;
   logic [13:0] cos_value;
   logic [13:0] sin_value;
   logic [6:0] cos_negative;
@@ -148,19 +152,20 @@ module tical_fft_split (
   logic [6:0] sin_negative;
   logic [6:0] sin_double;
   logic [6:0] sin_single;
-  (* keep *) logic [1:0] fold;
 
-  always_ff @(posedge clk) begin
-    fold <= {2{pair_index[6]}};
-  end
-
-  assign table_index = index_now[6] ? 7'd0 - index_now : index_now;
+  assign table_index = pair_index[6] ? 7'd0 - pair_index : pair_index;
 
   tical_cos_table u_table (
     .index     (table_index),
-    .cos_value (table_cos),
-    .sin_value (table_sin)
+    .cos_value (fold_cos),
+    .sin_value (fold_sin)
   );
+
+  always_ff @(posedge clk) begin
+    table_cos <= fold_cos;
+    table_sin <= fold_sin;
+    fold <= {2{pair_index[6]}};
+  end
 
   assign cos_value = fold[0] ? table_sin : table_cos;
   assign sin_value = fold[1] ? table_cos : table_sin;

@@ -49,7 +49,7 @@ export IO_PLACER_V = M5
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TICAL_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TICAL_ROOT)/flow/scan_stitch.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 15
@@ -59,3 +59,6 @@ export SETUP_SLACK_MARGIN = 0
 # Port budgets follow the built tree, so the SDC is read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TICAL_ROOT)/flow/post_cts.tcl
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(TICAL_ROOT)/flow/final_report.tcl

@@ -17,10 +17,11 @@ failing endpoint by unit.
 
 * The flow's SDC leaves ``scan_en`` free so that shift paths get hold repair,
   but it also gave ``scan_en`` its functional budget of 40% of the 941 ps
-  period. Its buffer tree to the 10,479 scan enables then takes 450 to 850 ps,
+  period. Its buffer tree to the 10,479 scan enables then took 450 to 850 ps,
   and 2,000 of the failing endpoints were SE pins. Sign-off holds ``scan_en``
   at 0 in ``func`` and times it at 10 ns in ``shift``, so these paths are not
-  real. The flow SDC now drops setup from ``scan_en``.
+  real. The next placement (run ``ci``, density 0.70 in place of 0.62) built a
+  shorter tree and had no failing SE pin, so the flow SDC keeps the budget.
 * With those paths removed the worst register paths are in the FFT twiddle
   multipliers. ``u_fft/u_tw2`` runs its angle register, cosine table, octant
   fold and Booth recoding in one cycle (1,150 ps), and ``u_fft/u_tw3`` drives

@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, newest last.
+Timing is setup at SS in ``func`` with placement parasitics and ideal clocks,
+from the flow's detailed placement report, before any timing repair. Area is
+the placed design area (cells, taps and macros) and its share of the core.
+
+========== ====================== ========= ========= ============ ==== ======== === =====================
+run        RTL                    stage     WNS (ps)  TNS (ps)     hold overflow DRC area
+========== ====================== ========= ========= ============ ==== ======== === =====================
+lvt        876c21f                placement -762.1    -566,169     n/a  n/a      n/a 19,374 um^2, 59%
+ci         ac8b37d with FFT edits placement -349.6    -34,876      n/a  n/a      n/a 18,424 um^2, 58%
+fftt       d905c53                placement -360.0    -24,654      n/a  n/a      n/a 19,311 um^2, 59%
+========== ====================== ========= ========= ============ ==== ======== === =====================
+
+Hold is not judged before the clock tree, and no run has reached global
+routing, so overflow and DRC counts do not exist yet.
+
+Records:
+
+* 2026-12-25-sizing.rst: the first synthesis by unit and the width decision.
+* 2026-12-25-first-placement.rst: run ``lvt``, the scan enable budget and the
+  FFT twiddle stages.
+* 2026-12-25-fft-and-regression-timing.rst: runs ``ci`` and ``fftt``.

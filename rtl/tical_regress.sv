@@ -26,10 +26,10 @@ module tical_regress (
 );
 
   // RESET COPIES
-  logic [5:0] rst_copy;
+  logic [6:0] rst_copy;
 
   tical_reset_tree #(
-    .COPIES (6)
+    .COPIES (7)
   ) u_reset_tree (
     .clk     (clk),
     .rst_in  (rst),
@@ -55,7 +55,7 @@ module tical_regress (
   localparam int SLICE = 17;
   localparam int SLICES = 4;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     ST_IDLE,
     ST_CHECK,
     ST_NORM,
@@ -63,12 +63,14 @@ module tical_regress (
     ST_MAC,
     ST_THR,
     ST_TEST,
+    ST_SINGULAR,
     ST_DABS,
     ST_SUBR,
     ST_LOADJ,
     ST_NEGD,
     ST_ABS,
     ST_SAT,
+    ST_LIMIT,
     ST_DIV,
     ST_SIGN,
     ST_POST
@@ -93,181 +95,176 @@ module tical_regress (
     .gclk        (gclk)
   );
 
-  // PAIR INPUT
-  logic       in_range;
-  logic       in_strong;
-  logic [7:0] in_freq;
-
-  assign in_range  = sum_valid && sum_addr >= sum_kmin && sum_addr <= sum_kmax &&
-                     sum_addr != 7'd1 && sum_addr < 7'd126;
-  assign in_strong = $signed(sum_pa) >= $signed(sum_pb);
-  assign in_freq   = in_strong ? {1'b0, sum_addr} : 8'd0 - {1'b0, sum_addr};
-
-  // Stage A runs on the free clock because the gate opens one cycle after the first sum.
-  logic [4:0]         a_use;  // S0 and R0 halves, next stage
-  logic               a_end;
-  logic [6:0]         a_index;
-  logic [7:0]         a_freq;
-  logic               a_weak;
-  logic signed [27:0]    a_sum;
-  logic signed [27:0]    a_diff;
-  logic signed [26:0]    a_pb;
-  logic signed [26:0]    a_cr;
-  logic signed [26:0]    a_ci;
-
-  tical_regress_copies #(.COPIES (5)) u_a_use (
-    .clk (clk), .d (!rst_copy[0] && in_range), .q (a_use)
-  );
+  // INPUT REGISTERS
+  // The sums arrive from the far side of the accumulator, so they are
+  // registered before any logic. This stage runs on the free clock because
+  // the gate opens one cycle after the first sum.
+  logic               in_valid;
+  logic               in_end;
+  logic [6:0]         in_index;
+  logic [6:0]         in_kmin;
+  logic [6:0]         in_kmax;
+  logic signed [26:0] in_pa;
+  logic signed [26:0] in_pb;
+  logic signed [26:0] in_cr;
+  logic signed [26:0] in_ci;
 
   always_ff @(posedge clk) begin
-    if (rst_copy[0]) begin
-      a_end <= 1'b0;
+    if (rst_copy[6]) begin
+      in_valid <= 1'b0;
+      in_end   <= 1'b0;
     end else begin
-      a_end <= sum_valid && sum_end;
+      in_valid <= sum_valid;
+      in_end   <= sum_valid && sum_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    a_index <= sum_addr;
-    a_weak  <= !in_strong;
-    a_freq  <= in_freq;
-    a_sum   <= 28'($signed(sum_pa)) + 28'($signed(sum_pb));
-    a_diff  <= 28'($signed(sum_pa)) - 28'($signed(sum_pb));
-    a_pb    <= sum_pb;
-    a_cr    <= sum_cr;
-    a_ci    <= sum_ci;
+    in_index <= sum_addr;
+    in_kmin  <= sum_kmin;
+    in_kmax  <= sum_kmax;
+    in_pa    <= sum_pa;
+    in_pb    <= sum_pb;
+    in_cr    <= sum_cr;
+    in_ci    <= sum_ci;
   end
 
-  // STAGE B
-  // With f = 256 - k, f^2 = 65536 - 512 k + k^2, so every f^2 product is built
-  // from two multiplies by the 7-bit k and a correction for the weak case.
-  logic signed [34:0] b_index_diff_next;
-  logic signed [34:0] b_index_sum_next;
-  logic signed [33:0] b_index_cr_next;
-  logic signed [34:0] b_freq_ci_next;
+  // STAGE A
+  logic       pair_range;
+  logic       pair_strong;
+  logic [7:0] pair_freq;
 
-  tical_regress_booth #(.WIDTH (28), .BITS (7), .OUT (35)) u_index_diff (
-    .multiplier   (a_index),
-    .multiplicand (a_diff),
-    .product      (b_index_diff_next)
-  );
+  assign pair_range  = in_valid && in_index >= in_kmin && in_index <= in_kmax &&
+                       in_index != 7'd1 && in_index < 7'd126;
+  assign pair_strong = in_pa >= in_pb;
+  assign pair_freq   = pair_strong ? {1'b0, in_index} : 8'd0 - {1'b0, in_index};
 
-  tical_regress_booth #(.WIDTH (28), .BITS (7), .OUT (35)) u_index_sum (
-    .multiplier   (a_index),
-    .multiplicand (a_sum),
-    .product      (b_index_sum_next)
-  );
+  logic [8:0]         a_use;  // S0 and R0 quarters, next stage
+  logic               a_end;
+  logic [6:0]         a_index;
+  logic [7:0]         a_freq;
+  logic               a_weak;
+  logic signed [27:0] a_sum;
+  logic signed [27:0] a_diff;
+  logic signed [26:0] a_pb;
+  logic signed [26:0] a_cr;
+  logic signed [26:0] a_ci;
 
-  tical_regress_booth #(.WIDTH (27), .BITS (7), .OUT (34)) u_index_cr (
-    .multiplier   (a_index),
-    .multiplicand (a_cr),
-    .product      (b_index_cr_next)
-  );
-
-  tical_regress_booth #(.WIDTH (27), .BITS (8), .OUT (35)) u_freq_ci (
-    .multiplier   (a_freq),
-    .multiplicand (a_ci),
-    .product      (b_freq_ci_next)
-  );
-
-  logic [2:0]            b_use;  // J1 halves, next stage
-  logic                  b_end;
-  logic signed [34:0]    b_index_diff;
-  logic signed [34:0]    b_index_sum;
-  logic signed [33:0]    b_index_cr;
-  logic signed [26:0]    b_j1;
-  logic signed [27:0]    b_sum;
-  logic signed [26:0]    b_pb;
-  logic signed [26:0]    b_cr;
-  logic [6:0]            b_index;
-  logic [7:0]            b_freq;
-  logic [2:0]            b_weak;  // two for the correction, one passed on
-
-  tical_regress_copies #(.COPIES (3)) u_b_use (
-    .clk (clk), .d (!rst_copy[0] && a_use[4]), .q (b_use)
-  );
-
-  tical_regress_copies #(.COPIES (3)) u_b_weak (
-    .clk (gclk), .d (a_weak), .q (b_weak)
+  tical_regress_copies #(.COPIES (9)) u_a_use (
+    .clk (clk), .d (!rst_copy[6] && pair_range), .q (a_use)
   );
 
   always_ff @(posedge clk) begin
-    if (rst_copy[0]) begin
+    if (rst_copy[6]) begin
+      a_end <= 1'b0;
+    end else begin
+      a_end <= in_end;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    a_index <= in_index;
+    a_weak  <= !pair_strong;
+    a_freq  <= pair_freq;
+    a_sum   <= 28'(in_pa) + 28'(in_pb);
+    a_diff  <= 28'(in_pa) - 28'(in_pb);
+    a_pb    <= in_pb;
+    a_cr    <= in_cr;
+    a_ci    <= in_ci;
+  end
+
+  // STAGE B
+  // With f = 256 - k, f^2 = 65536 - 512 k + k^2, so k^2 s and a correction for
+  // the weak case give f^2 s. The other squares are taken as f (f x).
+  logic [34:0] b_index_diff_sum;
+  logic [34:0] b_index_diff_carry;
+  logic [34:0] b_index_sum_sum;
+  logic [34:0] b_index_sum_carry;
+  logic [34:0] b_freq_cr_sum;
+  logic [34:0] b_freq_cr_carry;
+  logic [34:0] b_freq_ci_sum;
+  logic [34:0] b_freq_ci_carry;
+
+  tical_regress_booth #(.WIDTH (28), .BITS (7), .OUT (35)) u_index_diff (
+    .clk              (gclk),
+    .multiplier_early (in_index),
+    .multiplicand     (a_diff),
+    .partial_sum      (b_index_diff_sum),
+    .partial_carry    (b_index_diff_carry)
+  );
+
+  tical_regress_booth #(.WIDTH (28), .BITS (7), .OUT (35)) u_index_sum (
+    .clk              (gclk),
+    .multiplier_early (in_index),
+    .multiplicand     (a_sum),
+    .partial_sum      (b_index_sum_sum),
+    .partial_carry    (b_index_sum_carry)
+  );
+
+  tical_regress_booth #(.WIDTH (27), .BITS (8), .OUT (35)) u_freq_cr (
+    .clk              (gclk),
+    .multiplier_early (pair_freq),
+    .multiplicand     (a_cr),
+    .partial_sum      (b_freq_cr_sum),
+    .partial_carry    (b_freq_cr_carry)
+  );
+
+  tical_regress_booth #(.WIDTH (27), .BITS (8), .OUT (35)) u_freq_ci (
+    .clk              (gclk),
+    .multiplier_early (pair_freq),
+    .multiplicand     (a_ci),
+    .partial_sum      (b_freq_ci_sum),
+    .partial_carry    (b_freq_ci_carry)
+  );
+
+  logic               b_use;
+  logic               b_end;
+  logic signed [27:0] b_sum;
+  logic signed [26:0] b_pb;
+  logic [6:0]         b_index;
+  logic [7:0]         b_freq;
+  logic               b_weak;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[6]) begin
+      b_use <= 1'b0;
       b_end <= 1'b0;
     end else begin
+      b_use <= a_use[8];
       b_end <= a_end;
     end
   end
 
   always_ff @(posedge gclk) begin
-    b_index_diff <= b_index_diff_next;
-    b_index_sum  <= b_index_sum_next;
-    b_index_cr   <= b_index_cr_next;
-    b_j1         <= 27'(b_freq_ci_next >>> 8);
-    b_sum        <= a_sum;
-    b_pb         <= a_pb;
-    b_cr         <= a_cr;
-    b_index      <= a_index;
-    b_freq       <= a_freq;
+    b_sum   <= a_sum;
+    b_pb    <= a_pb;
+    b_index <= a_index;
+    b_freq  <= a_freq;
+    b_weak  <= a_weak;
   end
 
   // STAGE C
-  logic signed [41:0] c_index_sq_sum_next;
-  logic signed [40:0] c_index_sq_cr_next;
-  logic signed [42:0] c_r2_wide;
-  logic signed [34:0] c_l_wide;
-
-  tical_regress_booth #(.WIDTH (35), .BITS (7), .OUT (42)) u_index_sq_sum (
-    .multiplier   (b_index),
-    .multiplicand (b_index_sum),
-    .product      (c_index_sq_sum_next)
-  );
-
-  tical_regress_booth #(.WIDTH (34), .BITS (7), .OUT (41)) u_index_sq_cr (
-    .multiplier   (b_index),
-    .multiplicand (b_index_cr),
-    .product      (c_index_sq_cr_next)
-  );
-
-  logic signed [42:0] c_r2_weak;
-  logic signed [42:0] c_r2_correction;
-
-  assign c_r2_weak = (43'(b_cr) <<< 16) - (43'(b_index_cr) <<< 9);
-
-  always_comb begin
-    for (int position = 0; position < 43; position++) begin
-      c_r2_correction[position] = b_weak[position / 22] && c_r2_weak[position];
-    end
-  end
-
-  assign c_r2_wide = 43'(c_index_sq_cr_next) + c_r2_correction;
-
-  // PA f1 + PB f2 = 256 PB + k (PA - PB)
-  assign c_l_wide = (35'(b_pb) <<< 8) + b_index_diff;
-
-  logic [2:0]         c_use;  // R2 halves, next stage
+  logic [4:0]         c_use;  // J1 quarters, next stage
   logic               c_end;
-  logic signed [41:0] c_index_sq_sum;
-  logic signed [26:0] c_r2;
-  logic signed [26:0] c_l;
   logic signed [34:0] c_index_diff;
   logic signed [34:0] c_index_sum;
+  logic signed [34:0] c_freq_cr;
+  logic signed [26:0] c_j1;
   logic signed [27:0] c_sum;
   logic signed [26:0] c_pb;
-  logic [6:0]         c_index;
   logic [7:0]         c_freq;
-  logic [2:0]         c_weak;  // two for the correction, one passed on
+  logic [1:0]         c_weak;  // correction halves
 
-  tical_regress_copies #(.COPIES (3)) u_c_use (
-    .clk (clk), .d (!rst_copy[0] && b_use[2]), .q (c_use)
+  tical_regress_copies #(.COPIES (5)) u_c_use (
+    .clk (clk), .d (!rst_copy[6] && b_use), .q (c_use)
   );
 
-  tical_regress_copies #(.COPIES (3)) u_c_weak (
-    .clk (gclk), .d (b_weak[2]), .q (c_weak)
+  tical_regress_copies #(.COPIES (2)) u_c_weak (
+    .clk (gclk), .d (b_weak), .q (c_weak)
   );
 
   always_ff @(posedge clk) begin
-    if (rst_copy[0]) begin
+    if (rst_copy[6]) begin
       c_end <= 1'b0;
     end else begin
       c_end <= b_end;
@@ -275,141 +272,134 @@ module tical_regress (
   end
 
   always_ff @(posedge gclk) begin
-    c_index_sq_sum <= c_index_sq_sum_next;
-    c_r2           <= 27'(c_r2_wide >>> 16);
-    c_l            <= 27'(c_l_wide >>> 8);
-    c_index_diff   <= b_index_diff;
-    c_index_sum    <= b_index_sum;
-    c_sum          <= b_sum;
-    c_pb           <= b_pb;
-    c_index        <= b_index;
-    c_freq         <= b_freq;
+    c_index_diff <= b_index_diff_sum + b_index_diff_carry;
+    c_index_sum  <= b_index_sum_sum + b_index_sum_carry;
+    c_freq_cr    <= b_freq_cr_sum + b_freq_cr_carry;
+    c_j1         <= 27'((b_freq_ci_sum + b_freq_ci_carry) >> 8);
+    c_sum        <= b_sum;
+    c_pb         <= b_pb;
+    c_freq       <= b_freq;
   end
 
   // STAGE D
   // PA f1^2 + PB f2^2 = k^2 s - 512 k PB + 65536 PB, and 2 k PB is k s - k (PA - PB).
-  logic signed [43:0] d_t2_wide;
-  logic signed [42:0] d_q_wide;
-  logic signed [34:0] d_l2_wide;
+  logic [43:0] d_index_sq_sum_sum;
+  logic [43:0] d_index_sq_sum_carry;
+  logic [42:0] d_freq_sq_cr_sum;
+  logic [42:0] d_freq_sq_cr_carry;
 
-  logic signed [43:0] d_t2_weak;
-  logic signed [43:0] d_t2_correction;
+  tical_regress_booth #(.WIDTH (35), .BITS (7), .OUT (44)) u_index_sq_sum (
+    .clk              (gclk),
+    .multiplier_early (b_index),
+    .multiplicand     (c_index_sum),
+    .partial_sum      (d_index_sq_sum_sum),
+    .partial_carry    (d_index_sq_sum_carry)
+  );
+
+  tical_regress_booth #(.WIDTH (35), .BITS (8), .OUT (43)) u_freq_sq_cr (
+    .clk              (gclk),
+    .multiplier_early (b_freq),
+    .multiplicand     (c_freq_cr),
+    .partial_sum      (d_freq_sq_cr_sum),
+    .partial_carry    (d_freq_sq_cr_carry)
+  );
+
+  logic [43:0] d_t2_weak;
+  logic [43:0] d_t2_masked;
 
   assign d_t2_weak = (44'(c_sum) <<< 16) - (44'(c_index_sum) <<< 9);
 
   always_comb begin
     for (int position = 0; position < 44; position++) begin
-      d_t2_correction[position] = c_weak[position / 22] && d_t2_weak[position];
+      d_t2_masked[position] = c_weak[position / 22] && d_t2_weak[position];
     end
   end
 
-  assign d_t2_wide = 44'(c_index_sq_sum) + d_t2_correction;
-  assign d_q_wide  = 43'(c_index_sq_sum) - (43'(c_index_sum) <<< 8) + (43'(c_index_diff) <<< 8) +
-                     (43'(c_pb) <<< 16);
-
-  tical_regress_booth #(.WIDTH (27), .BITS (8), .OUT (35)) u_freq_l (
-    .multiplier   (c_freq),
-    .multiplicand (c_l),
-    .product      (d_l2_wide)
-  );
-
-  logic [6:0]            d_use;  // S2, T2 and L2 halves, next stage
-  logic                  d_end;
-  logic signed [27:0]    d_t2;
-  logic signed [26:0]    d_q;
-  logic signed [26:0]    d_l2;
-  logic [6:0]            d_index;
-  logic [1:0]            d_weak;
-
-  tical_regress_copies #(.COPIES (7)) u_d_use (
-    .clk (clk), .d (!rst_copy[0] && c_use[2]), .q (d_use)
-  );
+  logic        d_use;
+  logic        d_end;
+  logic [43:0] d_t2_correction;
+  logic [43:0] d_q_correction;
+  logic [26:0] d_l;
+  logic [7:0]  d_freq;
 
   always_ff @(posedge clk) begin
-    if (rst_copy[0]) begin
+    if (rst_copy[6]) begin
+      d_use <= 1'b0;
       d_end <= 1'b0;
     end else begin
+      d_use <= c_use[4];
       d_end <= c_end;
     end
   end
 
-  tical_regress_copies #(.COPIES (2)) u_d_weak (
-    .clk (gclk), .d (c_weak[2]), .q (d_weak)
-  );
-
   always_ff @(posedge gclk) begin
-    d_t2    <= 28'(d_t2_wide >>> 16);
-    d_q     <= 27'(d_q_wide >>> 16);
-    d_l2    <= 27'(d_l2_wide >>> 8);
-    d_index <= c_index;
+    d_t2_correction <= d_t2_masked;
+    d_q_correction  <= (44'(c_pb) <<< 16) - (44'(c_index_sum) <<< 8) + (44'(c_index_diff) <<< 8);
+    d_l             <= 27'(((35'(c_pb) <<< 8) + c_index_diff) >> 8);
+    d_freq          <= c_freq;
   end
 
   // STAGE E
-  logic signed [33:0] e_index_q_next;
+  logic [34:0] e_freq_l_sum;
+  logic [34:0] e_freq_l_carry;
 
-  tical_regress_booth #(.WIDTH (27), .BITS (7), .OUT (34)) u_index_q (
-    .multiplier   (d_index),
-    .multiplicand (d_q),
-    .product      (e_index_q_next)
+  tical_regress_booth #(.WIDTH (27), .BITS (8), .OUT (35)) u_freq_l (
+    .clk              (gclk),
+    .multiplier_early (c_freq),
+    .multiplicand     (d_l),
+    .partial_sum      (e_freq_l_sum),
+    .partial_carry    (e_freq_l_carry)
   );
 
-  logic               e_use;
+  logic [12:0]        e_use;  // S2, T2 and R2 quarters, next stage
   logic               e_end;
-  logic signed [33:0] e_index_q;
+  logic signed [27:0] e_t2;
   logic signed [26:0] e_q;
-  logic [6:0]         e_index;
-  logic [1:0]         e_weak;
+  logic signed [26:0] e_r2;
+  logic [7:0]         e_freq;
+
+  tical_regress_copies #(.COPIES (13)) u_e_use (
+    .clk (clk), .d (!rst_copy[6] && d_use), .q (e_use)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst_copy[0]) begin
-      e_use <= 1'b0;
+    if (rst_copy[6]) begin
       e_end <= 1'b0;
     end else begin
-      e_use <= d_use[6];
       e_end <= d_end;
     end
   end
 
   always_ff @(posedge gclk) begin
-    e_index_q <= e_index_q_next;
-    e_q       <= d_q;
-    e_index   <= d_index;
-    e_weak    <= d_weak;
+    e_t2   <= 28'((d_index_sq_sum_sum + d_index_sq_sum_carry + d_t2_correction) >> 16);
+    e_q    <= 27'((d_index_sq_sum_sum + d_index_sq_sum_carry + d_q_correction) >> 16);
+    e_r2   <= 27'((d_freq_sq_cr_sum + d_freq_sq_cr_carry) >> 16);
+    e_freq <= d_freq;
   end
 
   // STAGE F
-  logic signed [40:0] f_index_sq_q_next;
-  logic signed [42:0] f_t4_wide;
+  logic [34:0] f_freq_q_sum;
+  logic [34:0] f_freq_q_carry;
 
-  tical_regress_booth #(.WIDTH (34), .BITS (7), .OUT (41)) u_index_sq_q (
-    .multiplier   (e_index),
-    .multiplicand (e_index_q),
-    .product      (f_index_sq_q_next)
+  tical_regress_booth #(.WIDTH (27), .BITS (8), .OUT (35)) u_freq_q (
+    .clk              (gclk),
+    .multiplier_early (d_freq),
+    .multiplicand     (e_q),
+    .partial_sum      (f_freq_q_sum),
+    .partial_carry    (f_freq_q_carry)
   );
 
-  logic signed [42:0] f_t4_weak;
-  logic signed [42:0] f_t4_correction;
-
-  assign f_t4_weak = (43'(e_q) <<< 16) - (43'(e_index_q) <<< 9);
-
-  always_comb begin
-    for (int position = 0; position < 43; position++) begin
-      f_t4_correction[position] = e_weak[position / 22] && f_t4_weak[position];
-    end
-  end
-
-  assign f_t4_wide = 43'(f_index_sq_q_next) + f_t4_correction;
-
-  logic [1:0]         f_use;  // T4 halves
+  logic [4:0]         f_use;  // L2 quarters, next stage
   logic               f_end;
-  logic signed [26:0] f_t4;
+  logic signed [26:0] f_l2;
+  logic [7:0]         f_freq;
 
-  tical_regress_copies #(.COPIES (2)) u_f_use (
-    .clk (clk), .d (!rst_copy[0] && e_use), .q (f_use)
+  tical_regress_copies #(.COPIES (5)) u_f_use (
+    .clk (clk), .d (!rst_copy[6] && e_use[12]), .q (f_use)
   );
 
   always_ff @(posedge clk) begin
-    if (rst_copy[0]) begin
+    if (rst_copy[6]) begin
       f_end <= 1'b0;
     end else begin
       f_end <= e_end;
@@ -417,11 +407,78 @@ module tical_regress (
   end
 
   always_ff @(posedge gclk) begin
-    f_t4 <= 27'(f_t4_wide >>> 16);
+    f_l2   <= 27'((e_freq_l_sum + e_freq_l_carry) >> 8);
+    f_freq <= e_freq;
   end
 
-  assign pipe_busy = a_use[4] || a_end || b_use[2] || b_end || c_use[2] || c_end ||
-                     d_use[6] || d_end || e_use || e_end || f_use[0] || f_end;
+  // STAGE G
+  logic               g_use;
+  logic               g_end;
+  logic signed [34:0] g_freq_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[6]) begin
+      g_use <= 1'b0;
+      g_end <= 1'b0;
+    end else begin
+      g_use <= f_use[4];
+      g_end <= f_end;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    g_freq_q <= f_freq_q_sum + f_freq_q_carry;
+  end
+
+  // STAGE H
+  logic [42:0] h_freq_sq_q_sum;
+  logic [42:0] h_freq_sq_q_carry;
+
+  tical_regress_booth #(.WIDTH (35), .BITS (8), .OUT (43)) u_freq_sq_q (
+    .clk              (gclk),
+    .multiplier_early (f_freq),
+    .multiplicand     (g_freq_q),
+    .partial_sum      (h_freq_sq_q_sum),
+    .partial_carry    (h_freq_sq_q_carry)
+  );
+
+  logic h_use;
+  logic h_end;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[6]) begin
+      h_use <= 1'b0;
+      h_end <= 1'b0;
+    end else begin
+      h_use <= g_use;
+      h_end <= g_end;
+    end
+  end
+
+  // STAGE I
+  logic [3:0]         i_use;  // T4 quarters
+  logic               i_end;
+  logic signed [26:0] i_t4;
+
+  tical_regress_copies #(.COPIES (4)) u_i_use (
+    .clk (clk), .d (!rst_copy[6] && h_use), .q (i_use)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[6]) begin
+      i_end <= 1'b0;
+    end else begin
+      i_end <= h_end;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    i_t4 <= 27'((h_freq_sq_q_sum + h_freq_sq_q_carry) >> 16);
+  end
+
+  assign pipe_busy = in_valid || in_end || a_use[8] || a_end || b_use || b_end || c_use[4] || c_end ||
+                     d_use || d_end || e_use[12] || e_end || f_use[4] || f_end || g_use || g_end ||
+                     h_use || h_end || i_use[0] || i_end;
 
   // MOMENT SUMS
   (* keep *) logic [15:0]      acc_clear;  // two copies a sum, one a half
@@ -431,29 +488,29 @@ module tical_regress (
   logic signed [SUM_BITS-1:0] moment_next [8];
 
   logic signed [SUM_BITS-1:0] term_value [8];
-  logic [1:0]                 term_use [8];
+  logic [3:0]                 term_use [8];  // one copy a quarter
 
   assign term_value[M_S0] = SUM_BITS'(a_sum);
   assign term_value[M_R0] = SUM_BITS'(a_cr);
-  assign term_value[M_J1] = SUM_BITS'(b_j1);
-  assign term_value[M_R2] = SUM_BITS'(c_r2);
-  assign term_value[M_S2] = SUM_BITS'(d_q);
-  assign term_value[M_T2] = SUM_BITS'(d_t2);
-  assign term_value[M_L2] = SUM_BITS'(d_l2);
-  assign term_value[M_T4] = SUM_BITS'(f_t4);
-  assign term_use[M_S0]   = a_use[1:0];
-  assign term_use[M_R0]   = a_use[3:2];
-  assign term_use[M_J1]   = b_use[1:0];
-  assign term_use[M_R2]   = c_use[1:0];
-  assign term_use[M_S2]   = d_use[1:0];
-  assign term_use[M_T2]   = d_use[3:2];
-  assign term_use[M_L2]   = d_use[5:4];
-  assign term_use[M_T4]   = f_use;
+  assign term_value[M_J1] = SUM_BITS'(c_j1);
+  assign term_value[M_S2] = SUM_BITS'(e_q);
+  assign term_value[M_T2] = SUM_BITS'(e_t2);
+  assign term_value[M_R2] = SUM_BITS'(e_r2);
+  assign term_value[M_L2] = SUM_BITS'(f_l2);
+  assign term_value[M_T4] = SUM_BITS'(i_t4);
+  assign term_use[M_S0]   = a_use[3:0];
+  assign term_use[M_R0]   = a_use[7:4];
+  assign term_use[M_J1]   = c_use[3:0];
+  assign term_use[M_S2]   = e_use[3:0];
+  assign term_use[M_T2]   = e_use[7:4];
+  assign term_use[M_R2]   = e_use[11:8];
+  assign term_use[M_L2]   = f_use[3:0];
+  assign term_use[M_T4]   = i_use;
 
   always_comb begin
     for (int sum = 0; sum < 8; sum++) begin
       for (int position = 0; position < SUM_BITS; position++) begin
-        moment_term[sum][position] = term_use[sum][position / 18] && term_value[sum][position];
+        moment_term[sum][position] = term_use[sum][position / 9] && term_value[sum][position];
       end
     end
   end
@@ -514,8 +571,30 @@ module tical_regress (
   logic       singular_next;
   logic       window_quiet;
   logic       sum_negative;
+  logic       sum_sign;
+  logic       phase;
+  logic       adder_state;
+  logic       advance;
+  logic       stay;
 
   assign window_quiet = moment[M_S0] < 35'sd256 || moment[M_L2] == '0;
+
+  // ADDER PHASES
+  // A state that uses the shared adder takes two cycles. The first registers
+  // the selected operands and the second adds them and writes the result, so
+  // the select logic and the 65-bit carry are in different cycles.
+  assign adder_state = state == ST_MAC || state == ST_TEST || state == ST_DABS || state == ST_SUBR ||
+                       state == ST_NEGD || state == ST_ABS || state == ST_SAT || state == ST_DIV;
+  assign stay        = adder_state && !phase;
+  assign advance     = !stay;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[1]) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= stay;
+    end
+  end
 
   // NEXT STATE
   // Steps 0 to 5 are the six products of the full fit, with odd steps
@@ -528,134 +607,146 @@ module tical_regress (
     quiet_next    = quiet;
     singular_next = singular;
 
-    unique case (state)
-      ST_IDLE: begin
-        if (f_end) begin
-          state_next = ST_CHECK;
+    if (advance) begin
+      unique case (state)
+        ST_IDLE: begin
+          if (i_end) begin
+            state_next = ST_CHECK;
+          end
         end
-      end
 
-      ST_CHECK: begin
-        quiet_next    = window_quiet;
-        singular_next = 1'b0;
-        shift_next    = !window_quiet && moment[M_S0][SUM_BITS-1:30] != '0;
-        if (window_quiet) begin
-          state_next = ST_POST;
-        end else begin
-          state_next = ST_NORM;
+        ST_CHECK: begin
+          quiet_next    = window_quiet;
+          singular_next = 1'b0;
+          shift_next    = !window_quiet && moment[M_S0][SUM_BITS-1:30] != '0;
+          if (window_quiet) begin
+            state_next = ST_POST;
+          end else begin
+            state_next = ST_NORM;
+          end
         end
-      end
 
-      ST_NORM: begin
-        if (acc_shift[0]) begin
-          shift_next = moment[M_S0][SUM_BITS-1:31] != '0;
-        end else begin
+        ST_NORM: begin
+          if (acc_shift[0]) begin
+            shift_next = moment[M_S0][SUM_BITS-1:31] != '0;
+          end else begin
+            state_next = ST_LOAD;
+            step_next  = 3'd0;
+          end
+        end
+
+        ST_LOAD: begin
+          state_next = ST_MAC;
+          count_next = 5'd0;
+        end
+
+        ST_MAC: begin
+          count_next = count + 5'd1;
+          if (count == 5'd31) begin
+            unique case (step)
+              3'd0:    state_next = ST_THR;
+              3'd1:    state_next = ST_TEST;
+              3'd3:    state_next = ST_ABS;
+              3'd5:    state_next = ST_ABS;
+              3'd6:    state_next = ST_SUBR;
+              default: begin
+                state_next = ST_LOAD;
+                step_next  = step + 3'd1;
+              end
+            endcase
+          end
+        end
+
+        ST_THR: begin
           state_next = ST_LOAD;
-          step_next  = 3'd0;
+          step_next  = 3'd1;
         end
-      end
 
-      ST_LOAD: begin
-        state_next = ST_MAC;
-        count_next = 5'd0;
-      end
+        ST_TEST: begin
+          state_next = ST_SINGULAR;
+        end
 
-      ST_MAC: begin
-        count_next = count + 5'd1;
-        if (count == 5'd31) begin
+        // The sign of the test was registered, so it steers no select in the add cycle.
+        ST_SINGULAR: begin
+          singular_next = !sum_sign;
+          if (!sum_sign) begin
+            state_next = ST_LOAD;
+            step_next  = 3'd6;
+          end else begin
+            state_next = ST_DABS;
+          end
+        end
+
+        ST_DABS: begin
+          state_next = ST_LOAD;
+          step_next  = 3'd2;
+        end
+
+        ST_SUBR: begin
+          state_next = ST_ABS;
+        end
+
+        ST_LOADJ: begin
+          state_next = ST_NEGD;
+        end
+
+        ST_NEGD: begin
+          state_next = ST_ABS;
+        end
+
+        ST_ABS: begin
+          state_next = ST_SAT;
+        end
+
+        ST_SAT: begin
+          state_next = ST_LIMIT;
+        end
+
+        ST_LIMIT: begin
+          count_next = 5'd22;
+          if (!sum_sign) begin
+            state_next = ST_SIGN;
+          end else begin
+            state_next = ST_DIV;
+          end
+        end
+
+        ST_DIV: begin
+          count_next = count - 5'd1;
+          if (count == '0) begin
+            state_next = ST_SIGN;
+          end
+        end
+
+        ST_SIGN: begin
           unique case (step)
-            3'd0:    state_next = ST_THR;
-            3'd1:    state_next = ST_TEST;
-            3'd3:    state_next = ST_ABS;
-            3'd5:    state_next = ST_ABS;
-            3'd6:    state_next = ST_SUBR;
-            default: begin
+            3'd3: begin
               state_next = ST_LOAD;
-              step_next  = step + 3'd1;
+              step_next  = 3'd4;
+            end
+            3'd7:    state_next = ST_POST;
+            default: begin
+              state_next = ST_LOADJ;
+              step_next  = 3'd7;
             end
           endcase
         end
-      end
 
-      ST_THR: begin
-        state_next = ST_LOAD;
-        step_next  = 3'd1;
-      end
-
-      ST_TEST: begin
-        singular_next = !sum_negative;
-        if (!sum_negative) begin
-          state_next = ST_LOAD;
-          step_next  = 3'd6;
-        end else begin
-          state_next = ST_DABS;
+        ST_POST: begin
+          state_next = ST_IDLE;
         end
-      end
 
-      ST_DABS: begin
-        state_next = ST_LOAD;
-        step_next  = 3'd2;
-      end
-
-      ST_SUBR: begin
-        state_next = ST_ABS;
-      end
-
-      ST_LOADJ: begin
-        state_next = ST_NEGD;
-      end
-
-      ST_NEGD: begin
-        state_next = ST_ABS;
-      end
-
-      ST_ABS: begin
-        state_next = ST_SAT;
-      end
-
-      ST_SAT: begin
-        count_next = 5'd22;
-        if (!sum_negative) begin
-          state_next = ST_SIGN;
-        end else begin
-          state_next = ST_DIV;
+        default: begin
+          state_next = ST_IDLE;
         end
-      end
-
-      ST_DIV: begin
-        count_next = count - 5'd1;
-        if (count == '0) begin
-          state_next = ST_SIGN;
-        end
-      end
-
-      ST_SIGN: begin
-        unique case (step)
-          3'd3: begin
-            state_next = ST_LOAD;
-            step_next  = 3'd4;
-          end
-          3'd7:    state_next = ST_POST;
-          default: begin
-            state_next = ST_LOADJ;
-            step_next  = 3'd7;
-          end
-        endcase
-      end
-
-      ST_POST: begin
-        state_next = ST_IDLE;
-      end
-
-      default: begin
-        state_next = ST_IDLE;
-      end
-    endcase
+      endcase
+    end
   end
 
   // CONTROL DECODE
   // Every select is decoded one cycle early from the next state and registered,
-  // so the wide solver registers see no decode logic.
+  // so the wide solver registers see no decode logic. In an adder state the
+  // operand selects are decoded for its first cycle and the takes for its second.
   logic       x_work_next;
   logic       x_double_next;
   logic       x_divisor_next;
@@ -686,6 +777,8 @@ module tical_regress (
   logic       load_gain_next;
   logic       load_bw_next;
   logic       load_skew_next;
+  logic       divisor_sign_next;
+  logic       result_sign_next;
   logic       post_bw_next;
   logic       post_flags_next;
   logic       post_new_next;
@@ -721,6 +814,8 @@ module tical_regress (
     load_gain_next        = 1'b0;
     load_bw_next          = 1'b0;
     load_skew_next        = 1'b0;
+    divisor_sign_next     = 1'b0;
+    result_sign_next      = 1'b0;
     post_bw_next          = 1'b0;
     post_flags_next       = 1'b0;
     post_new_next         = 1'b0;
@@ -762,11 +857,11 @@ module tical_regress (
       end
 
       ST_MAC: begin
-        operand_shift_next  = 1'b1;
-        x_work_next         = 1'b1;
-        y_multiplicand_next = 1'b1;
-        invert_product_next = 1'b1;
-        work_take_mac_next  = 1'b1;
+        x_work_next         = !stay;
+        y_multiplicand_next = !stay;
+        invert_product_next = !stay;
+        operand_shift_next  = stay;
+        work_take_mac_next  = stay;
       end
 
       ST_THR: begin
@@ -774,23 +869,24 @@ module tical_regress (
       end
 
       ST_TEST: begin
-        x_divisor_next     = 1'b1;
-        y_work_next        = 1'b1;
-        invert_always_next = 1'b1;
+        x_divisor_next     = !stay;
+        y_work_next        = !stay;
+        invert_always_next = !stay;
       end
 
       ST_DABS: begin
-        y_work_next           = 1'b1;
-        invert_work_next      = 1'b1;
-        divisor_take_sum_next = 1'b1;
+        y_work_next           = !stay;
+        invert_work_next      = !stay;
+        divisor_take_sum_next = stay;
+        divisor_sign_next     = stay;
       end
 
       ST_SUBR: begin
-        x_r0_next            = 1'b1;
-        y_scaled_next        = 1'b1;
-        invert_always_next   = 1'b1;
-        work_take_sum_next   = 1'b1;
-        divisor_take_s0_next = 1'b1;
+        x_r0_next            = !stay;
+        y_scaled_next        = !stay;
+        invert_always_next   = !stay;
+        work_take_sum_next   = stay;
+        divisor_take_s0_next = stay;
       end
 
       ST_LOADJ: begin
@@ -799,30 +895,31 @@ module tical_regress (
       end
 
       ST_NEGD: begin
-        y_divisor_next        = 1'b1;
-        invert_divisor_next   = 1'b1;
-        divisor_take_sum_next = 1'b1;
+        y_divisor_next        = !stay;
+        invert_divisor_next   = !stay;
+        divisor_take_sum_next = stay;
       end
 
       ST_ABS: begin
-        y_work_next        = 1'b1;
-        invert_work_next   = 1'b1;
-        work_take_sum_next = 1'b1;
+        y_work_next        = !stay;
+        invert_work_next   = !stay;
+        work_take_sum_next = stay;
+        result_sign_next   = stay;
       end
 
       ST_SAT: begin
-        x_work_next        = 1'b1;
-        y_divisor_next     = 1'b1;
-        invert_always_next = 1'b1;
-        quotient_init_next = 1'b1;
+        x_work_next        = !stay;
+        y_divisor_next     = !stay;
+        invert_always_next = !stay;
+        quotient_init_next = stay;
       end
 
       ST_DIV: begin
-        x_double_next       = 1'b1;
-        y_divisor_next      = 1'b1;
-        invert_always_next  = 1'b1;
-        work_take_div_next  = 1'b1;
-        quotient_shift_next = 1'b1;
+        x_double_next       = !stay;
+        y_divisor_next      = !stay;
+        invert_always_next  = !stay;
+        work_take_div_next  = stay;
+        quotient_shift_next = stay;
       end
 
       ST_SIGN: begin
@@ -957,6 +1054,8 @@ module tical_regress (
   logic       load_gain;
   logic       load_bw;
   logic       load_skew;
+  logic       divisor_sign;
+  logic       result_sign;
   logic [2:0] post_new;  // gain, skew, coefficient valid
   logic       post_bw;
   logic       post_flags;
@@ -978,6 +1077,8 @@ module tical_regress (
       load_gain      <= 1'b0;
       load_bw        <= 1'b0;
       load_skew      <= 1'b0;
+      divisor_sign   <= 1'b0;
+      result_sign    <= 1'b0;
       post_bw        <= 1'b0;
       post_flags     <= 1'b0;
     end else begin
@@ -992,6 +1093,8 @@ module tical_regress (
       load_gain      <= load_gain_next;
       load_bw        <= load_bw_next;
       load_skew      <= load_skew_next;
+      divisor_sign   <= divisor_sign_next;
+      result_sign    <= result_sign_next;
       post_bw        <= post_bw_next;
       post_flags     <= post_flags_next;
     end
@@ -1037,7 +1140,18 @@ module tical_regress (
     end
   end
 
-  assign sum          = x_operand + (y_operand ^ {WORD_BITS{invert}}) + WORD_BITS'(invert);
+  logic [WORD_BITS-1:0] add_x;
+  logic [WORD_BITS-1:0] add_y;
+  logic                 add_carry;
+
+  always_ff @(posedge gclk) begin
+    add_x     <= x_operand;
+    add_y     <= y_operand ^ {WORD_BITS{invert}};
+    add_carry <= invert;
+    sum_sign  <= sum_negative;
+  end
+
+  assign sum          = add_x + add_y + WORD_BITS'(add_carry);
   assign sum_negative = sum[WORD_BITS-1];
 
   // MULTIPLY OPERANDS
@@ -1118,7 +1232,7 @@ module tical_regress (
       end
     end
 
-    if (divisor_take_sum[0] && invert_work) begin
+    if (divisor_sign) begin
       divisor_neg <= work[WORD_BITS-1];
     end else if (divisor_take_s0[0]) begin
       divisor_neg <= 1'b0;
@@ -1126,7 +1240,7 @@ module tical_regress (
       divisor_neg <= l2_word[WORD_BITS-1];
     end
 
-    if (work_take_sum[0] && invert_work) begin
+    if (result_sign) begin
       result_neg <= work[WORD_BITS-1] ^ divisor_neg;
     end
   end

@@ -1343,6 +1343,28 @@ module tical_tb;
     play_case(case_windows, 1'b0, 1'b0);
 
     run_case("scale_switch", 1'b1, 1'b0, 1'b0);
+
+    // A FIT write inside a window must leave that window's range alone. The
+    // new range has KMIN above KMAX, which makes the next window quiet. ENABLE
+    // is cleared first because the streamed case left a window open.
+    reg_write(ADDR_CONTROL, 32'h0);
+    wait_cycles(SETTLE);
+    load_case("fit_range");
+    configure_case();
+    wait_cycles(SETTLE);
+    plan_case(case_windows, 1'b0);
+    plan_add(FLAG_QUIET, plan[0][0].a0, plan[0][0].b1, plan[0][0].a2, 1'b1);
+    frames_sent = 0;
+    fork
+      send_frames(0, case_frames, 1'b0);
+      begin
+        wait (frames_sent == 4);
+        reg_write(ADDR_FIT, 32'h0000_143C);
+      end
+    join
+    send_frames(0, case_frames, 1'b0);
+    wait_plan(case_limit(0));
+    plan_commit();
   endtask
 
   task automatic run_core_reset();

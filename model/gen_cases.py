@@ -81,6 +81,16 @@ def build_cases():
     cases.append(Case("tone_centred", centred, centred_converter,
                       "tones 40.3, 90.6, then tone 64.0"))
 
+    # SINGULAR FIT AT HIGH POWER
+    # A band of tones near the Nyquist bin with SCALE 0x0E0 over 128 frames
+    # puts the singular threshold (S0 T4) >> 6 between 2^51 and 2^52, with the
+    # determinant below it but above its lower 51 bits.
+    band = [Tone(float(bin_index), 0.07, math.pi * i * i / 17)
+            for i, bin_index in enumerate(range(222, 239))]
+    cases.append(Case("band_singular", signals.frames(band, signals.IDEAL, 128), signals.IDEAL,
+                      "tones at bins 222 to 238", window=128, scale=0x0E0, spacing=288,
+                      expected_flags=model.FLAG_SINGULAR))
+
     # MULTITONE CASES
     noise = signals.multitone(60, 0.2, seed=1)
     cases.append(Case("noise_mismatch", signals.frames(noise, noise_converter, 32),

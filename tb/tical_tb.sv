@@ -1538,6 +1538,7 @@ module tical_tb;
         run_case("tone_centred", 1'b1, 1'b0, 1'b0);
         run_case("quiet", 1'b0, 1'b1, 1'b0);
         run_empty_fit();
+        run_case("band_singular", 1'b1, 1'b0, 1'b0);
       end
       "noise": begin
         run_case("noise_mismatch", 1'b1, 1'b0, 1'b0, 288);

@@ -56,6 +56,37 @@ def square_frame(bin_count):
     return [2047 if v >= 0 else -2048 for v in phase]
 
 
+def power_climb(seed, scale, target):
+    """A high-passed noise frame, changed a few samples at a time while T4 grows.
+
+    Every frame of the case is this one, so the 27-bit sums of 128 frames are
+    128 times its products.
+    """
+    limit = (1 << 26) - 1
+    generator = np.random.default_rng(seed)
+
+    def t4(frame):
+        _, products, _ = model.process_frame([int(v) for v in frame], scale)
+        sums = [None] + [tuple(max(-limit - 1, min(limit, 128 * v)) for v in p) for p in products[1:]]
+        return model.moments(sums, model.RESET_KMIN, model.RESET_KMAX).T4
+
+    noise = generator.standard_normal(516)
+    frame = np.clip(np.rint((noise[2:514] - 2 * noise[1:513] + noise[0:512]) * 350), -2048, 2047).astype(int)
+    best = t4(frame)
+    while best < target:
+        trial = frame.copy()
+        index = generator.integers(0, signals.FRAME_SAMPLES, generator.integers(1, 6))
+        if generator.random() < 0.5:
+            trial[index] = generator.choice([-2048, 2047, 0], len(index))
+        else:
+            trial[index] = np.clip(trial[index] + generator.integers(-600, 600, len(index)), -2048, 2047)
+        value = t4(trial)
+        if value > best:
+            best = value
+            frame = trial
+    return [int(v) for v in frame]
+
+
 def build_cases():
     tone = [Tone(50.37, 0.7, 0.3)]
     mixed = [Tone(40.3, 0.4, 0.3), Tone(200.7, 0.4, 1.3)]
@@ -109,6 +140,13 @@ def build_cases():
     cases.append(Case("saturation_split", [square_frame(1)] * 16, signals.IDEAL,
                       "full-scale square wave at bin 1", scale=0x07F,
                       expected_flags=model.FLAG_SATURATED))
+
+    # T4 ABOVE 2^31
+    # Bit 31 of the T4 sum is set only near the largest sums that any input
+    # gives, which this clipped high-pass frame reaches at SCALE 0x001.
+    climbed = power_climb(11, 0x001, int(1.05 * (1 << 31)))
+    cases.append(Case("power_t4", [climbed] * 128, signals.IDEAL, "clipped high-pass noise frame",
+                      window=128, scale=0x001, spacing=288, expected_flags=model.FLAG_SATURATED))
 
     # QUIET
     zero = [[0] * signals.FRAME_SAMPLES for _ in range(16)]

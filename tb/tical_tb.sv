@@ -1548,6 +1548,7 @@ module tical_tb;
       "saturation": begin
         run_case("saturation", 1'b1, 1'b0, 1'b1);
         run_case("saturation_split", 1'b1, 1'b0, 1'b1);
+        run_case("power_t4", 1'b1, 1'b0, 1'b0);
       end
       "config":     run_config();
       "window":     run_window();

@@ -476,9 +476,20 @@ module tical_regress (
     i_t4 <= 27'((h_freq_sq_q_sum + h_freq_sq_q_carry) >> 16);
   end
 
+  // The sums take one more cycle to absorb the last upper half.
+  logic j_end;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[6]) begin
+      j_end <= 1'b0;
+    end else begin
+      j_end <= i_end;
+    end
+  end
+
   assign pipe_busy = in_valid || in_end || a_use[8] || a_end || b_use || b_end || c_use[4] || c_end ||
                      d_use || d_end || e_use[12] || e_end || f_use[4] || f_end || g_use || g_end ||
-                     h_use || h_end || i_use[0] || i_end;
+                     h_use || h_end || i_use[0] || i_end || j_end;
 
   // MOMENT SUMS
   (* keep *) logic [15:0]      acc_clear;  // two copies a sum, one a half
@@ -515,9 +526,28 @@ module tical_regress (
     end
   end
 
+  // The upper 17 bits add one cycle after the lower 18, with the term's upper
+  // part and the lower carry held in registers. A sum is exact one cycle after
+  // its last term, and both holding registers are zero whenever no term is in use.
+  localparam int LOW_BITS = 18;
+  localparam int HIGH_BITS = SUM_BITS - LOW_BITS;
+
+  logic [LOW_BITS:0]    moment_low [8];
+  logic [HIGH_BITS-1:0] moment_high_term [8];
+  logic                 moment_carry [8];
+
   always_comb begin
     for (int sum = 0; sum < 8; sum++) begin
-      moment_next[sum] = moment[sum] + moment_term[sum];
+      moment_low[sum]  = {1'b0, moment[sum][LOW_BITS-1:0]} + {1'b0, moment_term[sum][LOW_BITS-1:0]};
+      moment_next[sum] = {moment[sum][SUM_BITS-1:LOW_BITS] + moment_high_term[sum] + HIGH_BITS'(moment_carry[sum]),
+                          moment_low[sum][LOW_BITS-1:0]};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int sum = 0; sum < 8; sum++) begin
+      moment_high_term[sum] <= moment_term[sum][SUM_BITS-1:LOW_BITS];
+      moment_carry[sum]     <= moment_low[sum][LOW_BITS];
     end
   end
 
@@ -610,7 +640,7 @@ module tical_regress (
     if (advance) begin
       unique case (state)
         ST_IDLE: begin
-          if (i_end) begin
+          if (j_end) begin
             state_next = ST_CHECK;
           end
         end

@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
 # TICAL_SCAN_FREE set and leaves scan_en free, so that shift paths get hold repair.
 if {![info exists ::env(TICAL_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Setup from scan_en is cut in the flow only. Sign-off holds scan_en at 0 in
+  # func and times it at 10 ns in shift, while at 941 ps its tree to every scan
+  # enable would be repaired for paths that never run at that speed.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

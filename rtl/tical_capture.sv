@@ -196,9 +196,10 @@ module tical_capture #(
     .gclk        (row_clk)
   );
 
-  // The bank select and the pair select are cloned, one copy for each 48 bits
-  // of the read register and each six bits of the pair.
-  for (genvar part = 0; part < 4; part++) begin : g_row_mux
+  // The bank select and the pair select are cloned, one copy for each 16 bits
+  // of the read register and each six bits of the pair. A select reaches two
+  // gate inputs a bit after mapping.
+  for (genvar part = 0; part < 12; part++) begin : g_row_mux
     logic read_select;
 
     (* keep *) always_ff @(posedge clk) begin
@@ -209,9 +210,9 @@ module tical_capture #(
 
     always_ff @(posedge row_clk) begin
       if (read_select) begin
-        row_data[48*part +: 48] <= bank_rdata[1][48*part +: 48];
+        row_data[16*part +: 16] <= bank_rdata[1][16*part +: 16];
       end else begin
-        row_data[48*part +: 48] <= bank_rdata[0][48*part +: 48];
+        row_data[16*part +: 16] <= bank_rdata[0][16*part +: 16];
       end
     end
   end

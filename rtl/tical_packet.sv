@@ -68,10 +68,10 @@ module tical_packet (
 
   // FABRIC RESET COPIES
   // Copy 0 is the fabric reset state seen by the core and drives nothing else.
-  logic [2:0] fab_rst_copy;
+  logic [3:0] fab_rst_copy;
 
   tical_reset_tree #(
-    .COPIES (3)
+    .COPIES (4)
   ) u_fab_reset_tree (
     .clk     (fab_clk),
     .rst_in  (fab_rst),
@@ -317,7 +317,8 @@ module tical_packet (
     end
   end
 
-  // Fabric registers share a reset copy with nothing else, 48 loads.
+  // The fabric registers have a reset copy to themselves, 32 loads, and the
+  // drop counter has the next one.
   always_ff @(posedge fab_clk) begin
     if (fab_rst_copy[2]) begin
       reg_enable <= 1'b0;
@@ -445,7 +446,7 @@ module tical_packet (
   end
 
   always_ff @(posedge fab_clk) begin
-    if (fab_rst_copy[2]) begin
+    if (fab_rst_copy[3]) begin
       reg_drops <= '0;
     end else if (result_take_fab[4] && pend_valid && !est_start && reg_drops != 16'hFFFF) begin
       reg_drops <= reg_drops + 16'd1;
@@ -453,10 +454,12 @@ module tical_packet (
   end
 
   // STATUS STREAM
-  logic       out_estimate;
-  logic [1:0] out_word;
-  logic       out_moved;
-  logic       out_idle;
+  logic        out_estimate;
+  logic [1:0]  out_word;
+  logic        out_moved;
+  logic        out_idle;
+  logic [31:0] frozen_word [3];
+  logic [31:0] estimate_word;
 
   assign out_moved  = sts_valid && sts_ready;
   assign out_idle   = !sts_valid;
@@ -507,6 +510,34 @@ module tical_packet (
     end
   end
 
+  assign frozen_word[0] = 32'($signed(frozen_gain));
+  assign frozen_word[1] = 32'($signed(frozen_skew));
+  assign frozen_word[2] = 32'($signed(frozen_bw));
+
+  // The word count is cloned for the data multiplexer, one copy for each 16
+  // bits, and out_word keeps only the last-word decision.
+  for (genvar half = 0; half < 2; half++) begin : g_out_select
+    logic [1:0] out_select;
+
+    (* keep *) always_ff @(posedge fab_clk) begin
+      if (fab_rst_copy[1]) begin
+        out_select <= '0;
+      end else if (resp_start || est_start) begin
+        out_select <= '0;
+      end else if (out_moved && !sts_last) begin
+        out_select <= out_select + 2'd1;
+      end
+    end
+
+    always_comb begin
+      unique case (out_select)
+        2'd0:    estimate_word[16*half +: 16] = frozen_word[0][16*half +: 16];
+        2'd1:    estimate_word[16*half +: 16] = frozen_word[1][16*half +: 16];
+        default: estimate_word[16*half +: 16] = frozen_word[2][16*half +: 16];
+      endcase
+    end
+  end
+
   always_ff @(posedge fab_clk) begin
     if (resp_start) begin
       sts_data <= {4'd1, resp_code, resp_tag, 8'd0, resp_addr};
@@ -516,11 +547,7 @@ module tical_packet (
       if (!out_estimate) begin
         sts_data <= resp_value;
       end else begin
-        unique case (out_word)
-          2'd0:    sts_data <= 32'($signed(frozen_gain));
-          2'd1:    sts_data <= 32'($signed(frozen_skew));
-          default: sts_data <= 32'($signed(frozen_bw));
-        endcase
+        sts_data <= estimate_word;
       end
     end
   end

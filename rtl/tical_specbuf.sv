@@ -163,9 +163,9 @@ module tical_specbuf (
     end
   end
 
-  // The bank select and the load enable are cloned, one copy for each 32
+  // The bank select and the load enable are cloned, one copy for each 16
   // data bits.
-  for (genvar part = 0; part < 2; part++) begin : g_read_mux
+  for (genvar part = 0; part < 4; part++) begin : g_read_mux
     logic data_bank;
     logic data_load;
 
@@ -177,9 +177,9 @@ module tical_specbuf (
     always_ff @(posedge clk) begin
       if (data_load) begin
         if (data_bank) begin
-          rd_data[32*part +: 32] <= bank_rdata[1][32*part +: 32];
+          rd_data[16*part +: 16] <= bank_rdata[1][16*part +: 16];
         end else begin
-          rd_data[32*part +: 32] <= bank_rdata[0][32*part +: 32];
+          rd_data[16*part +: 16] <= bank_rdata[0][16*part +: 16];
         end
       end
     end

@@ -259,15 +259,22 @@ module tical_xspec (
     acc_old[3] <= acc_rdata[1][53:27];
   end
 
+  // The first-frame flag is cloned, one copy for each nine bits of a sum.
   for (genvar quantity = 0; quantity < 4; quantity++) begin : g_accumulate
-    logic               first2;
+    logic [26:0]        acc_base;
     logic signed [27:0] total;
 
-    (* keep *) always_ff @(posedge pipe_clk) begin
-      first2 <= first1;
+    for (genvar part = 0; part < 3; part++) begin : g_first
+      logic first2;
+
+      (* keep *) always_ff @(posedge pipe_clk) begin
+        first2 <= first1;
+      end
+
+      assign acc_base[9*part +: 9] = first2 ? 9'd0 : acc_old[quantity][9*part +: 9];
     end
 
-    assign total = (first2 ? 28'sd0 : 28'(signed'(acc_old[quantity]))) + 28'(product2[quantity]);
+    assign total = 28'(signed'(acc_base)) + 28'(product2[quantity]);
     assign acc_sat[quantity] = (total[27] != total[26]);
 
     assign acc_new[quantity] = !acc_sat[quantity] ? total[26:0]
@@ -279,7 +286,7 @@ module tical_xspec (
   logic window_sat;
   logic window_sat_next;
 
-  assign window_sat_next = ((g_accumulate[0].first2 & (addr2 == 7'd1)) ? 1'b0 : window_sat)
+  assign window_sat_next = ((g_accumulate[0].g_first[0].first2 & (addr2 == 7'd1)) ? 1'b0 : window_sat)
                          | sat2 | (|product_sat2) | (|acc_sat);
 
   always_ff @(posedge clk) begin

@@ -3,122 +3,141 @@ set limit 48
 # DATAPATH REGISTERS
 # These registers hold words that valid bits or use bits qualify, so a slow or
 # late bit costs timing only, and synthesis may duplicate them. Anything else
-# is control. The ? stands for the hierarchy divider, which is a dot in Yosys
-# netlists and a slash in the flow's databases. Names are matched with their
-# brackets turned into parentheses, so that string match takes them literally.
+# is control, which includes table addresses, selects, enables, first and last
+# flags, counters and reset copies. Each pattern is paired with its reason. The
+# ? stands for the hierarchy divider, which is a dot in Yosys netlists and a
+# slash in the flow's databases. Names are matched with their brackets turned
+# into parentheses, so that string match takes them literally.
 set datapath {
-  *u_capture?beat(*
-  *u_capture?row_data(*
-  *u_capture?sample_pair(*
+  *u_capture?beat(*                       {input beat, written under the frame count}
+  *u_capture?row_data(*                   {capture read word}
+  *u_capture?sample_pair(*                {sample pair into the FFT}
 
-  *u_fft?u_input?pair_in(*
-  *u_fft?u_input?sample_single(*
-  *u_fft?u_input?sample_double(*
-  *u_fft?u_input?sample_negative(*
-  *u_fft?u_input?coefficient(*
-  *u_fft?u_input?window_sum(*
-  *u_fft?u_input?window_carry(*
-  *u_fft?u_bf??data_out(*
-  *u_fft?u_input?data_out(*
-  *u_fft?u_tw??data_out(*
-  *u_fft?u_line??line(*
-  *u_fft?u_pack??hold_new(*
-  *u_fft?u_pack??hold_old(*
-  *u_fft?u_pack??out_now(*
-  *u_fft?u_pack??out_next(*
-  *u_fft?u_tw??w?_single(*
-  *u_fft?u_tw??w?_double(*
-  *u_fft?u_tw??w?_negative(*
-  *u_fft?u_tw??real_sum_reg(*
-  *u_fft?u_tw??real_carry_reg(*
-  *u_fft?u_tw??imag_sum_reg(*
-  *u_fft?u_tw??imag_carry_reg(*
-  *u_fft?u_split?u_lifo?entry(*
-  *u_fft?u_split??_single(*
-  *u_fft?u_split??_double(*
-  *u_fft?u_split??_negative(*
-  *u_fft?u_split?even_re(*
-  *u_fft?u_split?even_im(*
-  *u_fft?u_split?odd_re(*
-  *u_fft?u_split?odd_im(*
-  *u_fft?u_split?delayed_re(*
-  *u_fft?u_split?delayed_im(*
-  *u_fft?u_split?p??_sum_reg(*
-  *u_fft?u_split?p??_carry_reg(*
-  *u_fft?u_split?pair_data(*
+  *u_fft?u_input?pair_in(*                {window input samples}
+  *u_fft?u_input?pair_wait(*              {window input samples}
+  *u_fft?u_input?sample_single(*          {Booth digits of the samples}
+  *u_fft?u_input?sample_double(*          {Booth digits of the samples}
+  *u_fft?u_input?sample_negative(*        {Booth digits of the samples}
+  *u_fft?u_input?g_coefficient(*)?table_* {window table values}
+  *u_fft?u_input?coefficient(*            {window coefficients}
+  *u_fft?u_input?window_sum(*             {window product, carry-save}
+  *u_fft?u_input?window_carry(*           {window product, carry-save}
+  *u_fft?u_input?window_low(*             {window product, low bits}
+  *u_fft?u_input?data_out(*               {windowed samples}
+  *u_fft?u_bf??data_out(*                 {butterfly outputs}
+  *u_fft?u_line??line(*                   {feedback delay lines}
+  *u_fft?u_pack??hold_in(*                {delay RAM write words}
+  *u_fft?u_pack??hold_new(*               {delay RAM write words}
+  *u_fft?u_pack??hold_old(*               {delay RAM write words}
+  *u_fft?u_pack??out_next(*               {delay RAM read words}
+  *u_fft?u_pack??delay_out(*              {delay RAM read words}
+  *u_fft?u_tw??table_cos(*                {twiddle table values}
+  *u_fft?u_tw??table_sin(*                {twiddle table values}
+  *u_fft?u_tw????_single(*                {Booth digits of the twiddles}
+  *u_fft?u_tw????_double(*                {Booth digits of the twiddles}
+  *u_fft?u_tw????_negative(*              {Booth digits of the twiddles}
+  *u_fft?u_tw??real_rows(*                {twiddle product, compressed rows}
+  *u_fft?u_tw??imag_rows(*                {twiddle product, compressed rows}
+  *u_fft?u_tw??real_low(*                 {twiddle product, low bits}
+  *u_fft?u_tw??imag_low(*                 {twiddle product, low bits}
+  *u_fft?u_tw??real_sum_high(*            {twiddle product, carry-save}
+  *u_fft?u_tw??real_carry_high(*          {twiddle product, carry-save}
+  *u_fft?u_tw??imag_sum_high(*            {twiddle product, carry-save}
+  *u_fft?u_tw??imag_carry_high(*          {twiddle product, carry-save}
+  *u_fft?u_tw??data_out(*                 {twiddle outputs}
+  *u_fft?u_split?u_lifo?g_entry(*)?word(* {LIFO entries}
+  *u_fft?u_split?u_lifo?data_top(*        {LIFO top word}
+  *u_fft?u_split?table_cos(*              {split twiddle table values}
+  *u_fft?u_split?table_sin(*              {split twiddle table values}
+  *u_fft?u_split???_single(*             {Booth digits of the split twiddle}
+  *u_fft?u_split???_double(*             {Booth digits of the split twiddle}
+  *u_fft?u_split???_negative(*           {Booth digits of the split twiddle}
+  *u_fft?u_split?even_re(*                {even and odd parts}
+  *u_fft?u_split?even_im(*                {even and odd parts}
+  *u_fft?u_split?odd_re(*                 {even and odd parts}
+  *u_fft?u_split?odd_im(*                 {even and odd parts}
+  *u_fft?u_split?delayed_re(*             {even parts beside the product}
+  *u_fft?u_split?delayed_im(*             {even parts beside the product}
+  *u_fft?u_split?p??_sum_reg(*            {split product, carry-save}
+  *u_fft?u_split?p??_carry_reg(*          {split product, carry-save}
+  *u_fft?u_split?pair_data(*              {pair words}
 
-  *u_specbuf?bank_wdata(*
-  *u_specbuf?rd_data(*
+  *u_specbuf?bank_wdata(*                 {pair words}
+  *u_specbuf?rd_data(*                    {pair words read back}
 
-  *u_xspec?g_term(*)?x(*
-  *u_xspec?g_term(*)?one(*
-  *u_xspec?g_term(*)?two(*
-  *u_xspec?g_term(*)?negative(*
-  *u_xspec?sum1(*
-  *u_xspec?carry1(*
-  *u_xspec?product2(*
-  *u_xspec?acc_old(*
-  *u_xspec?sum_cr(*
-  *u_xspec?sum_ci(*
-  *u_xspec?sum_pa(*
-  *u_xspec?sum_pb(*
+  *u_xspec?g_term(*)?x(*                  {product operands}
+  *u_xspec?g_term(*)?one(*                {Booth digits of the products}
+  *u_xspec?g_term(*)?two(*                {Booth digits of the products}
+  *u_xspec?g_term(*)?negative(*           {Booth digits of the products}
+  *u_xspec?sum1(*                         {products, carry-save}
+  *u_xspec?carry1(*                       {products, carry-save}
+  *u_xspec?product2(*                     {rounded products}
+  *u_xspec?acc_old(*                      {accumulator read words}
+  *u_xspec?sum_cr(*                       {final sums}
+  *u_xspec?sum_ci(*                       {final sums}
+  *u_xspec?sum_pa(*                       {final sums}
+  *u_xspec?sum_pb(*                       {final sums}
 
-  *u_regress?a_sum(*
-  *u_regress?a_diff(*
-  *u_regress?a_pb(*
-  *u_regress?a_cr(*
-  *u_regress?a_ci(*
-  *u_regress?a_freq(*
-  *u_regress?a_index_sum(*
-  *u_regress?a_index_diff(*
-  *u_regress?b_freq(*
-  *u_regress?b_freq_sq_cr(*
-  *u_regress?b_freq_sq_sum(*
-  *u_regress?b_sum_prod(*
-  *u_regress?b_diff_prod(*
-  *u_regress?b_j1(*
-  *u_regress?b_sum(*
-  *u_regress?b_cr(*
-  *u_regress?b_pb(*
-  *u_regress?b_index(*
-  *u_regress?c_index(*
-  *u_regress?c_freq(*
-  *u_regress?c_freq_sq(*
-  *u_regress?c_cr_high(*
-  *u_regress?c_cr_low(*
-  *u_regress?c_excess(*
-  *u_regress?c_l(*
-  *u_regress?c_pb(*
-  *u_regress?c_sum_high(*
-  *u_regress?c_sum_low(*
-  *u_regress?d_freq_sq(*
-  *u_regress?d_l2(*
-  *u_regress?d_q(*
-  *u_regress?d_r2(*
-  *u_regress?d_t2(*
-  *u_regress?e_q_high(*
-  *u_regress?e_q_low(*
-  *u_regress?f_t4(*
-  *u_regress?moment(*
-  *u_regress?mul_a(*
-  *u_regress?mul_b(*
-  *u_regress?mul_part(*
-  *u_regress?mul_prod(*
-  *u_regress?divisor(*
-  *u_regress?work(*
-  *u_regress?quotient(*
+  *u_regress?in_pa(*                      {regression input sums}
+  *u_regress?in_pb(*                      {regression input sums}
+  *u_regress?in_cr(*                      {regression input sums}
+  *u_regress?in_ci(*                      {regression input sums}
+  *u_regress?a_sum(*                      {per-pair operands}
+  *u_regress?a_diff(*                     {per-pair operands}
+  *u_regress?a_pb(*                       {per-pair operands}
+  *u_regress?a_cr(*                       {per-pair operands}
+  *u_regress?a_ci(*                       {per-pair operands}
+  *u_regress?a_freq(*                     {per-pair operands}
+  *u_regress?b_sum(*                      {per-pair operands}
+  *u_regress?b_pb(*                       {per-pair operands}
+  *u_regress?b_freq(*                     {per-pair operands}
+  *u_regress?b_index(*                    {per-pair operands}
+  *u_regress?c_sum(*                      {per-pair operands}
+  *u_regress?c_pb(*                       {per-pair operands}
+  *u_regress?c_freq(*                     {per-pair operands}
+  *u_regress?d_freq(*                     {per-pair operands}
+  *u_regress?e_freq(*                     {per-pair operands}
+  *u_regress?f_freq(*                     {per-pair operands}
+  *u_regress?c_freq_cr(*                  {per-pair products and terms}
+  *u_regress?c_index_sum(*                {per-pair products and terms}
+  *u_regress?c_index_diff(*               {per-pair products and terms}
+  *u_regress?c_j1(*                       {per-pair products and terms}
+  *u_regress?d_l(*                        {per-pair products and terms}
+  *u_regress?d_q_correction(*             {per-pair products and terms}
+  *u_regress?d_t2_correction(*            {per-pair products and terms}
+  *u_regress?e_q(*                        {per-pair products and terms}
+  *u_regress?e_r2(*                       {per-pair products and terms}
+  *u_regress?e_t2(*                       {per-pair products and terms}
+  *u_regress?f_l2(*                       {per-pair products and terms}
+  *u_regress?g_freq_q(*                   {per-pair products and terms}
+  *u_regress?i_t4(*                       {per-pair products and terms}
+  *u_regress?u_*?g_row(*)?single(*        {per-pair multiplies, digits and rows}
+  *u_regress?u_*?g_row(*)?double(*        {per-pair multiplies, digits and rows}
+  *u_regress?u_*?g_row(*)?negative(*      {per-pair multiplies, digits and rows}
+  *u_regress?u_*?partial_sum(*            {per-pair multiplies, digits and rows}
+  *u_regress?u_*?partial_carry(*          {per-pair multiplies, digits and rows}
+  *u_regress?moment(*                     {moment sums}
+  *u_regress?moment_high_term(*           {moment sums}
+  *u_regress?moment_carry(*               {moment sums}
+  *u_regress?multiplicand(*               {solver operands and results}
+  *u_regress?multiplier(*                 {solver operands and results}
+  *u_regress?add_x(*                      {solver operands and results}
+  *u_regress?add_y(*                      {solver operands and results}
+  *u_regress?divisor(*                    {solver operands and results}
+  *u_regress?work(*                       {solver operands and results}
+  *u_regress?quotient(*                   {solver operands and results}
 
-  *u_packet?hold_*
-  *u_packet?pend_gain(*
-  *u_packet?pend_skew(*
-  *u_packet?pend_bw(*
-  *u_packet?pend_seq(*
-  *u_packet?frozen_*
+  *u_packet?hold_*                        {result holding register}
+  *u_packet?pend_gain(*                   {pending estimate}
+  *u_packet?pend_skew(*                   {pending estimate}
+  *u_packet?pend_bw(*                     {pending estimate}
+  *u_packet?pend_seq(*                    {pending estimate}
+  *u_packet?frozen_*                      {estimate being sent}
 }
 
 proc datapath_pattern {name patterns} {
   set plain [string map {\\ {} [ ( ] )} $name]
-  foreach pattern $patterns {
+  foreach {pattern reason} $patterns {
     if {[string match $pattern $plain]} {
       return $pattern
     }
@@ -212,7 +231,7 @@ foreach row [lrange $rows 0 19] {
   lassign $row count class name
   puts [format "  %5d  %-8s  %s" $count $class $name]
 }
-set unused [lmap pattern $datapath {expr {[dict exists $matched $pattern] ? [continue] : $pattern}}]
+set unused [lmap {pattern reason} $datapath {expr {[dict exists $matched $pattern] ? [continue] : $pattern}}]
 if {[llength $unused] > 0} {
   puts ""
   puts "Datapath patterns that match no flop: $unused"

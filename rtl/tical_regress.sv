@@ -351,14 +351,15 @@ module tical_regress (
     .partial_carry    (e_freq_l_carry)
   );
 
-  logic [12:0]        e_use;  // S2, T2 and R2 quarters, next stage
+  logic [4:0]         e_use;  // R2 quarters, next stage
   logic               e_end;
-  logic signed [27:0] e_t2;
-  logic signed [26:0] e_q;
+  logic [43:0]        e_index_sq_sum;
+  logic [43:0]        e_t2_correction;
+  logic [43:0]        e_q_correction;
   logic signed [26:0] e_r2;
   logic [7:0]         e_freq;
 
-  tical_regress_copies #(.COPIES (13)) u_e_use (
+  tical_regress_copies #(.COPIES (5)) u_e_use (
     .clk (clk), .d (!rst_copy[6] && d_use), .q (e_use)
   );
 
@@ -371,31 +372,23 @@ module tical_regress (
   end
 
   always_ff @(posedge gclk) begin
-    e_t2   <= 28'((d_index_sq_sum_sum + d_index_sq_sum_carry + d_t2_correction) >> 16);
-    e_q    <= 27'((d_index_sq_sum_sum + d_index_sq_sum_carry + d_q_correction) >> 16);
-    e_r2   <= 27'((d_freq_sq_cr_sum + d_freq_sq_cr_carry) >> 16);
-    e_freq <= d_freq;
+    e_index_sq_sum  <= d_index_sq_sum_sum + d_index_sq_sum_carry;
+    e_t2_correction <= d_t2_correction;
+    e_q_correction  <= d_q_correction;
+    e_r2            <= 27'((d_freq_sq_cr_sum + d_freq_sq_cr_carry) >> 16);
+    e_freq          <= d_freq;
   end
 
   // STAGE F
-  logic [34:0] f_freq_q_sum;
-  logic [34:0] f_freq_q_carry;
-
-  tical_regress_booth #(.WIDTH (27), .BITS (8), .OUT (35)) u_freq_q (
-    .clk              (gclk),
-    .multiplier_early (d_freq),
-    .multiplicand     (e_q),
-    .partial_sum      (f_freq_q_sum),
-    .partial_carry    (f_freq_q_carry)
-  );
-
-  logic [4:0]         f_use;  // L2 quarters, next stage
+  logic [12:0]        f_use;  // L2, S2 and T2 quarters, next stage
   logic               f_end;
   logic signed [26:0] f_l2;
+  logic signed [27:0] f_t2;
+  logic signed [26:0] f_q;
   logic [7:0]         f_freq;
 
-  tical_regress_copies #(.COPIES (5)) u_f_use (
-    .clk (clk), .d (!rst_copy[6] && e_use[12]), .q (f_use)
+  tical_regress_copies #(.COPIES (13)) u_f_use (
+    .clk (clk), .d (!rst_copy[6] && e_use[4]), .q (f_use)
   );
 
   always_ff @(posedge clk) begin
@@ -408,42 +401,45 @@ module tical_regress (
 
   always_ff @(posedge gclk) begin
     f_l2   <= 27'((e_freq_l_sum + e_freq_l_carry) >> 8);
+    f_t2   <= 28'((e_index_sq_sum + e_t2_correction) >> 16);
+    f_q    <= 27'((e_index_sq_sum + e_q_correction) >> 16);
     f_freq <= e_freq;
   end
 
   // STAGE G
-  logic               g_use;
-  logic               g_end;
-  logic signed [34:0] g_freq_q;
+  logic [34:0] g_freq_q_sum;
+  logic [34:0] g_freq_q_carry;
+
+  tical_regress_booth #(.WIDTH (27), .BITS (8), .OUT (35)) u_freq_q (
+    .clk              (gclk),
+    .multiplier_early (e_freq),
+    .multiplicand     (f_q),
+    .partial_sum      (g_freq_q_sum),
+    .partial_carry    (g_freq_q_carry)
+  );
+
+  logic       g_use;
+  logic       g_end;
+  logic [7:0] g_freq;
 
   always_ff @(posedge clk) begin
     if (rst_copy[6]) begin
       g_use <= 1'b0;
       g_end <= 1'b0;
     end else begin
-      g_use <= f_use[4];
+      g_use <= f_use[12];
       g_end <= f_end;
     end
   end
 
   always_ff @(posedge gclk) begin
-    g_freq_q <= f_freq_q_sum + f_freq_q_carry;
+    g_freq <= f_freq;
   end
 
   // STAGE H
-  logic [42:0] h_freq_sq_q_sum;
-  logic [42:0] h_freq_sq_q_carry;
-
-  tical_regress_booth #(.WIDTH (35), .BITS (8), .OUT (43)) u_freq_sq_q (
-    .clk              (gclk),
-    .multiplier_early (f_freq),
-    .multiplicand     (g_freq_q),
-    .partial_sum      (h_freq_sq_q_sum),
-    .partial_carry    (h_freq_sq_q_carry)
-  );
-
-  logic h_use;
-  logic h_end;
+  logic               h_use;
+  logic               h_end;
+  logic signed [34:0] h_freq_q;
 
   always_ff @(posedge clk) begin
     if (rst_copy[6]) begin
@@ -455,29 +451,43 @@ module tical_regress (
     end
   end
 
-  // STAGE I
-  logic [3:0]         i_use;  // T4 quarters
-  logic               i_end;
-  logic signed [26:0] i_t4;
+  always_ff @(posedge gclk) begin
+    h_freq_q <= g_freq_q_sum + g_freq_q_carry;
+  end
 
-  tical_regress_copies #(.COPIES (4)) u_i_use (
-    .clk (clk), .d (!rst_copy[6] && h_use), .q (i_use)
+  // STAGE I
+  logic [42:0] i_freq_sq_q_sum;
+  logic [42:0] i_freq_sq_q_carry;
+
+  tical_regress_booth #(.WIDTH (35), .BITS (8), .OUT (43)) u_freq_sq_q (
+    .clk              (gclk),
+    .multiplier_early (g_freq),
+    .multiplicand     (h_freq_q),
+    .partial_sum      (i_freq_sq_q_sum),
+    .partial_carry    (i_freq_sq_q_carry)
   );
+
+  logic i_use;
+  logic i_end;
 
   always_ff @(posedge clk) begin
     if (rst_copy[6]) begin
+      i_use <= 1'b0;
       i_end <= 1'b0;
     end else begin
+      i_use <= h_use;
       i_end <= h_end;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    i_t4 <= 27'((h_freq_sq_q_sum + h_freq_sq_q_carry) >> 16);
-  end
+  // STAGE J
+  logic [3:0]         j_use;  // T4 quarters
+  logic               j_end;
+  logic signed [26:0] j_t4;
 
-  // The sums take one more cycle to absorb the last upper half.
-  logic j_end;
+  tical_regress_copies #(.COPIES (4)) u_j_use (
+    .clk (clk), .d (!rst_copy[6] && i_use), .q (j_use)
+  );
 
   always_ff @(posedge clk) begin
     if (rst_copy[6]) begin
@@ -487,9 +497,24 @@ module tical_regress (
     end
   end
 
+  always_ff @(posedge gclk) begin
+    j_t4 <= 27'((i_freq_sq_q_sum + i_freq_sq_q_carry) >> 16);
+  end
+
+  // The sums take one more cycle to absorb the last upper half.
+  logic sums_end;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[6]) begin
+      sums_end <= 1'b0;
+    end else begin
+      sums_end <= j_end;
+    end
+  end
+
   assign pipe_busy = in_valid || in_end || a_use[8] || a_end || b_use || b_end || c_use[4] || c_end ||
-                     d_use || d_end || e_use[12] || e_end || f_use[4] || f_end || g_use || g_end ||
-                     h_use || h_end || i_use[0] || i_end || j_end;
+                     d_use || d_end || e_use[4] || e_end || f_use[12] || f_end || g_use || g_end ||
+                     h_use || h_end || i_use || i_end || j_use[0] || j_end || sums_end;
 
   // MOMENT SUMS
   (* keep *) logic [15:0]      acc_clear;  // two copies a sum, one a half
@@ -504,19 +529,19 @@ module tical_regress (
   assign term_value[M_S0] = SUM_BITS'(a_sum);
   assign term_value[M_R0] = SUM_BITS'(a_cr);
   assign term_value[M_J1] = SUM_BITS'(c_j1);
-  assign term_value[M_S2] = SUM_BITS'(e_q);
-  assign term_value[M_T2] = SUM_BITS'(e_t2);
+  assign term_value[M_S2] = SUM_BITS'(f_q);
+  assign term_value[M_T2] = SUM_BITS'(f_t2);
   assign term_value[M_R2] = SUM_BITS'(e_r2);
   assign term_value[M_L2] = SUM_BITS'(f_l2);
-  assign term_value[M_T4] = SUM_BITS'(i_t4);
+  assign term_value[M_T4] = SUM_BITS'(j_t4);
   assign term_use[M_S0]   = a_use[3:0];
   assign term_use[M_R0]   = a_use[7:4];
   assign term_use[M_J1]   = c_use[3:0];
-  assign term_use[M_S2]   = e_use[3:0];
-  assign term_use[M_T2]   = e_use[7:4];
-  assign term_use[M_R2]   = e_use[11:8];
+  assign term_use[M_S2]   = f_use[7:4];
+  assign term_use[M_T2]   = f_use[11:8];
+  assign term_use[M_R2]   = e_use[3:0];
   assign term_use[M_L2]   = f_use[3:0];
-  assign term_use[M_T4]   = i_use;
+  assign term_use[M_T4]   = j_use;
 
   always_comb begin
     for (int sum = 0; sum < 8; sum++) begin
@@ -640,7 +665,7 @@ module tical_regress (
     if (advance) begin
       unique case (state)
         ST_IDLE: begin
-          if (j_end) begin
+          if (sums_end) begin
             state_next = ST_CHECK;
           end
         end

@@ -12,10 +12,13 @@ run        RTL                    stage     WNS (ps)  TNS (ps)     hold overflow
 lvt        876c21f                placement -762.1    -566,169     n/a  n/a      n/a 19,374 um^2, 59%
 ci         ac8b37d with FFT edits placement -349.6    -34,876      n/a  n/a      n/a 18,424 um^2, 58%
 fftt       d905c53                placement -360.0    -24,654      n/a  n/a      n/a 19,311 um^2, 59%
+route1     3288b79                global    -308.5    -238,141     n/a  0        n/a 20,361 um^2, 64%
+                                  route
 ========== ====================== ========= ========= ============ ==== ======== === =====================
 
-Hold is not judged before the clock tree, and no run has reached global
-routing, so overflow and DRC counts do not exist yet.
+Hold is not judged before the clock tree. Run ``route1`` stopped after global
+routing, so no run has a DRC count yet, and its hold was repaired by the flow
+but not reported at sign-off corners.
 
 Records:
 
@@ -23,3 +26,5 @@ Records:
 * 2026-12-25-first-placement.rst: run ``lvt``, the scan enable budget and the
   FFT twiddle stages.
 * 2026-12-25-fft-and-regression-timing.rst: runs ``ci`` and ``fftt``.
+* 2026-12-25-first-clock-tree.rst: run ``route1``, the clock skew and the hold
+  buffers.

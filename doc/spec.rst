@@ -285,8 +285,9 @@ limited to ``2^23 - 1``. The quiet and singular tests keep every divisor above
 zero. The cross and skew sums can exceed ``S0`` slightly, so the solver keeps
 32 bits of each normalized sum. Every product above is exact (at most 62 bits after
 normalization). One shared sequential multiplier and divider solve the
-equations in 288 cycles from the end of the sums to the post, well inside the
-4,096 cycles of the shortest window.
+equations in 562 cycles from the moment check to the post (about 575 from the
+last sum), well inside the 4,096 cycles of the shortest window. Each step on
+the shared adder takes two cycles.
 
 Results and constants
 ---------------------

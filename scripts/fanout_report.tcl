@@ -105,12 +105,15 @@ set datapath {
   *u_regress?d_l(*                        {per-pair products and terms}
   *u_regress?d_q_correction(*             {per-pair products and terms}
   *u_regress?d_t2_correction(*            {per-pair products and terms}
-  *u_regress?e_q(*                        {per-pair products and terms}
+  *u_regress?f_q(*                        {per-pair products and terms}
+  *u_regress?e_q_correction(*             {per-pair products and terms}
+  *u_regress?e_index_sq_sum(*             {per-pair products and terms}
   *u_regress?e_r2(*                       {per-pair products and terms}
-  *u_regress?e_t2(*                       {per-pair products and terms}
+  *u_regress?f_t2(*                       {per-pair products and terms}
+  *u_regress?e_t2_correction(*            {per-pair products and terms}
   *u_regress?f_l2(*                       {per-pair products and terms}
-  *u_regress?g_freq_q(*                   {per-pair products and terms}
-  *u_regress?i_t4(*                       {per-pair products and terms}
+  *u_regress?h_freq_q(*                   {per-pair products and terms}
+  *u_regress?j_t4(*                       {per-pair products and terms}
   *u_regress?u_*?g_row(*)?single(*        {per-pair multiplies, digits and rows}
   *u_regress?u_*?g_row(*)?double(*        {per-pair multiplies, digits and rows}
   *u_regress?u_*?g_row(*)?negative(*      {per-pair multiplies, digits and rows}

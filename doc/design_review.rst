@@ -59,14 +59,19 @@ Findings on the plan
        ``coef_valid`` is X after reset.
      - serious
      - Every clock gate is forced open while its domain is in reset.
-     - open: the four-state Icarus run and gate-level runs from random and
-       all-ones starts are not built yet.
+     - the four-state Icarus run (``make xcheck``) passes on the RTL. Open:
+       gate-level runs from random and all-ones starts are not run yet, and
+       the Icarus run takes an X condition in an ``if`` as false, so it missed
+       two removed resets when it was tried on bad copies.
    * - The reset synchronizer's last flop drives thousands of resets, and a
        LIFO read pointer bit drives about 1,024 select pins.
      - serious
      - Registered reset tree with no flop over 48 resets, datapath registers
        without reset, cloned pointers.
-     - open: the routed control fanout report is not built yet.
+     - open: the control fanout report (``make fanout``) passes every flop
+       but one on the synthesized netlist. ``u_fft/position_split[7]`` drives
+       73 pins of the split's cosine table through the bit reversal. The
+       routed report and the equivalence proof of the clones are not run.
    * - A core reset between the fabric's request sampling and its capture
        clears the held results under the capture.
      - serious
@@ -175,7 +180,10 @@ Cases from the second review
      - serious
      - A side entering reset raises its reset state and holds its toggles for
        16 core or 2 fabric cycles before clearing them.
-     - bench run ``core_reset``.
+     - bench run ``core_reset``. Weakness: RTL simulation has no random
+       synchronizer delay, so that run cannot show the race itself. A unit
+       bench of the packet unit with a jitter model of the synchronizer did
+       show it with the hold removed, but that bench is not in the project.
    * - Replacing an unsent estimate can change a status packet that has
        started.
      - serious

@@ -14,6 +14,7 @@ ci         ac8b37d with FFT edits placement -349.6    -34,876      n/a  n/a     
 fftt       d905c53                placement -360.0    -24,654      n/a  n/a      n/a 19,311 um^2, 59%
 route1     3288b79                global    -308.5    -238,141     n/a  0        n/a 20,361 um^2, 64%
                                   route
+final      1a6e4e2                placement -16.4     -66.7        n/a  n/a      n/a 18,337 um^2, 58%
 ========== ====================== ========= ========= ============ ==== ======== === =====================
 
 Hold is not judged before the clock tree. Run ``route1`` stopped after global
@@ -28,3 +29,7 @@ Records:
 * 2026-12-25-fft-and-regression-timing.rst: runs ``ci`` and ``fftt``.
 * 2026-12-25-first-clock-tree.rst: run ``route1``, the clock skew and the hold
   buffers.
+* 2026-12-25-placement-met.rst: run ``final``, placed WNS within 5% of the
+  period.
+* 2026-12-25-mutants.rst: the surviving mutants, their new checks, and the
+  ones that no port shows.

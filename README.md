@@ -10,47 +10,54 @@ estimates on the coefficient port and as status packets.
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed design of run `ci` (macros in grey; FFT orange,
+The picture is the placed design of run `final` (macros in grey; FFT orange,
 regression purple, accumulator red, packets brown, capture blue, spectrum
 buffer green), drawn by `scripts/layout_picture.py`.
 
-**Status: not signed off.** The design has not been routed yet, so no full
-sign-off run exists. The figures below come from the runs and commits named in
-each row.
+**Status: not signed off.** The design has been placed but not routed, so no
+full sign-off run exists. The figures below come from the runs and commits
+named in each row. The run records are in runs/.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 941 ps | placed WNS -349.6 ps, TNS -34.9 ns, all in the regression unit (before timing repair, ideal clocks) | `ci`, ac8b37d with FFT edits |
-| sustained rate | one frame per 512/width cycles | 256 cycles a frame at width 2 (`FIGURE frame_cycles 256`) | bench `test=workload`, 03dbe3d |
-| bit-exact with the model | every case | 11 of 11 bench runs pass | signoff `bench`, 03dbe3d |
-| mutants | 26 of 30, 14 of 20 | bars met, 7 survivors | signoff `mutants`, 03dbe3d |
-| coverage | 90% lines and branches | passes | signoff `coverage`, 03dbe3d |
-| cells | about 53,000 (limit 106,000) | 99,752 synthesized | `ci`, see runs/2026-12-25-sizing.rst |
-| outline | 3:2 at 56% starting utilization | core 218.5 x 145.8 um, 56.0% | `ci` |
-| SLVT share | at most 28% | 1.1% after placement | `ci` |
-| hold at SS and FF, 8 ps | met | not run (no clock tree) | |
+| core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -16.4 ps, TNS -66.7 ps, 5 endpoints in the FFT split (before timing repair, ideal clocks) | `final`, RTL of 1a6e4e2 |
+| sustained rate | one frame per 512/width cycles | 256 cycles a frame at width 2 (`FIGURE frame_cycles 256`) | bench `test=workload`, 2398d48 |
+| bit-exact with the model | every case | 11 of 11 bench runs pass | signoff `bench` in CI rehearsal, 2398d48 |
+| mutants | 26 of 30, 14 of 20 | bars met, 5 survivors, none observable at the ports (runs/2026-12-25-mutants.rst) | signoff `mutants` in CI rehearsal, 2398d48 |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.1% of branches | signoff `coverage`, 452a90e |
+| cells | about 53,000 (limit 106,000) | 95,723 synthesized | `final` |
+| outline | 3:2 at 56% starting utilization | core 218.0 x 145.3 um, 56.0% at start, 58% placed | `final` |
+| SLVT share | at most 28% | 0.0% at placement | `final`, `make slvt` |
+| control fanout | at most 48 sinks | one flop at 73 (synthesized and placed) | `final`, `make fanout` |
+| scan | 16 chains, every flop | 16 chains of 826 or 827 flops (clk) and 384 (fab_clk) flush in the shift simulation | `final`, `make scan-sim` |
+| no control output unknown after reset | four-state run | passes | `make xcheck`, RTL of 1a6e4e2 |
+| hold at SS and FF, 8 ps | met | not run (no clock tree on this RTL) | |
 | static IR drop | under 3% per rail | not run | |
-| stage window | 70% to 100% of the period | not run (needs routing) | |
-| control fanout | at most 48 sinks after routing | not met in the mapped netlist (see runs) | |
+| stage window | 70% to 100% of the period | not run after routing; the twiddle stages sit at 59 to 73% after placement | `fftt` |
 
 ## Closed and open
 
-Closed in this commit range: the specification with its bank mapping and reset
-lengths, the interface specification, the design review table, the bit-exact
-model and its cases, the RTL of every unit at full size, the self-checking
-bench, the constraints of both modes, the flow through placement on the
-designed floorplan and power grid, scan replacement and stitching, and CI.
+Closed: the specification with its bank mapping and reset lengths, the
+interface specification, the design review table, the bit-exact model and its
+cases, the RTL of every unit at full size, the self-checking bench, the
+constraints of both modes, the flow through placement on the designed
+floorplan and power grid, scan replacement and stitching, placed timing within
+5% of the period, and CI.
 
-Open:
+Open (also in signoff/pending):
 
-- Placed timing at SS misses by 350 ps in the regression unit. The FFT met at
-  placement after its twiddle stages were split.
 - The width decision: the plan's rule picks `FFT_WIDTH = 1`, which is not
-  built (runs/2026-12-25-sizing.rst).
-- Clock tree, routing, GDS, the full sign-off run and the own layout checks.
-- Seven surviving mutants need better tests.
+  built (runs/2026-12-25-sizing.rst). The design is 1.8 times the planned
+  cell count at width 2.
+- One control flop over 48 sinks, and the twiddle stages under 70% of the
+  period.
+- Clock tree, routing, GDS, the full sign-off run, gate-level simulation, IR
+  drop and the routed stage report. A first clock tree on older RTL gave
+  341 ps of skew and 15,290 hold buffers (runs/2026-12-25-first-clock-tree.rst).
+- No case puts independent signals in both bins of a pair, and no directed
+  case puts a tone at a quarter of the sample rate (doc/design_review.rst).
 
 ## Tools and commands
 

@@ -1,5 +1,3 @@
-"""Octant cosine and sine table for the twiddles and the Hann window."""
-
 import math
 from fractions import Fraction
 

@@ -1,5 +1,3 @@
-"""Write the bench cases in tests/cases/ from the frame model."""
-
 import math
 import os
 import shutil

@@ -1,5 +1,3 @@
-"""Test signals of a two-way interleaved converter with channel mismatch."""
-
 import math
 from dataclasses import dataclass
 

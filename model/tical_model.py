@@ -1,5 +1,3 @@
-"""Bit-exact frame model of the Shortwing-TICAL data path."""
-
 from dataclasses import dataclass, field
 
 from costable import hann, twiddle

@@ -1,5 +1,3 @@
-"""Draw the placed block as a PNG: macros in grey, standard cells coloured by unit."""
-
 import struct
 import sys
 import zlib

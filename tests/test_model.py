@@ -175,3 +175,42 @@ def test_cases_match_generator():
         for name, text in gen_cases.case_files(case, sets).items():
             with open(os.path.join(gen_cases.CASES, case.name, name)) as handle:
                 assert handle.read() == text, (case.name, name)
+
+
+# SECOND REVIEW CASES
+
+def white_frames(count, gain, seed):
+    generator = np.random.default_rng(seed)
+    frames = []
+    for _ in range(count):
+        values = generator.normal(0.0, 0.15 * 2048, 512)
+        values[1::2] *= 1.0 + gain
+        frames.append([int(value) for value in signals.quantize(values)])
+    return frames
+
+
+def test_both_bins_loaded_reads_the_true_gain():
+    # White noise loads both bins of every pair. Dividing the cross sum by the
+    # stronger power alone would read about twice the true image ratio.
+    gain = 0.1
+    config = model.Config(scale=0x0FC, window=128)
+    result = model.run(white_frames(128, gain, seed=11), config)[-1]
+    expected = -gain / (2.0 + gain)
+    assert result.flags & model.FLAG_QUIET == 0
+    # The band average of a0 + a2 u^2 is steady. a0 and a2 alone scatter by
+    # about 0.1 between seeds on noise over 128 frames.
+    band = as_fraction(result.a0) + as_fraction(result.a2) / 3.0
+    assert abs(band - expected) < 0.2 * abs(expected)
+
+
+def test_quarter_rate_tone_fits_no_false_image(monkeypatch):
+    # A tone at bin 128 leaks into both bins of pair 127 with a fixed phase, so
+    # a fit that used that pair would post its leakage as gain.
+    frames = signals.frames([Tone(128.0, 0.5, 0.0)], signals.IDEAL, 16)
+    result = model.run(frames, model.Config())[-1]
+    assert result.flags & model.FLAG_QUIET
+    assert result.a0 == 0 and not result.posted
+
+    monkeypatch.setattr(model, "fit_pairs", lambda kmin, kmax: list(range(max(kmin, 1), min(kmax, model.PAIRS) + 1)))
+    leaky = model.run(frames, model.Config(kmax=127))[-1]
+    assert leaky.posted and abs(as_fraction(leaky.a0)) > 0.1

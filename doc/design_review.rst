@@ -151,21 +151,24 @@ Cases from the second review
      - The normal equations use the pair's total power ``PA + PB`` and the
        power-weighted ``u^2`` and ``u`` of both bins, with the stronger bin's
        frequency as the row multiplier.
-     - open in part: the model and the design follow the fix, and the bench
-       run ``noise`` compares them bit for bit, but no case puts independent
-       signals into both bins of one pair. The multitone generator keeps every
-       tone 4 bins away from another tone's mirror, because two steady tones in
-       one pair leave a product that does not average out.
+     - model test ``test_both_bins_loaded_reads_the_true_gain`` (white noise
+       with a 10% gain mismatch reads the band level within 20%, and fails
+       with the stronger-power weighting). Open in part: no bench case puts
+       independent signals into both bins of one pair, since the multitone
+       generator keeps every tone 4 bins from another tone's mirror, and on
+       noise over 128 frames a0 and a2 alone scatter by about 0.1.
    * - The window spreads a tone at a quarter of the sample rate into both bins
        of pair 127, and the converter offsets into pair 1, so a constant false
        product is fitted.
      - serious
      - Pairs 1, 126 and 127 are always left out of the fit. A window whose
        remaining power is below the quiet limit posts nothing.
-     - open in part: the rule to hold results when the remaining pairs carry
-       only a small share of the total power is not in the design, so an
-       off-centre tone near a quarter of the sample rate can still fit its own
-       leakage in pairs 124 and 125.
+     - model test ``test_quarter_rate_tone_fits_no_false_image`` (a tone at
+       bin 128 gives a quiet window, and a false gain when pairs 126 and 127
+       are fitted). Open in part: the rule to hold results when the remaining
+       pairs carry only a small share of the total power is not in the design,
+       so an off-centre tone near a quarter of the sample rate can still fit
+       its own leakage in pairs 124 and 125.
    * - The single-tone fallback counts the held bandwidth term twice.
      - serious
      - The fallback takes the held bandwidth term out of the real cross sum.

@@ -56,8 +56,9 @@ Open (also in signoff/pending):
 - Clock tree, routing, GDS, the full sign-off run, gate-level simulation, IR
   drop and the routed stage report. A first clock tree on older RTL gave
   341 ps of skew and 15,290 hold buffers (runs/2026-12-25-first-clock-tree.rst).
-- No case puts independent signals in both bins of a pair, and no directed
-  case puts a tone at a quarter of the sample rate (doc/design_review.rst).
+- No bench case puts independent signals in both bins of a pair (a model
+  test does), and the rule to hold results when the fitted pairs carry only a
+  small share of the power is not in the design (doc/design_review.rst).
 
 ## Tools and commands
 

@@ -56,6 +56,13 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(TICAL_ROOT)/flow/pre_cts.tcl
+# CTS_ARGS replaces CTS_BUF_LIST, CTS_CLUSTER_SIZE and the other CTS variables,
+# so the stock flags are repeated here. The trunk is BUFx24 and the leaves BUFx12.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30
 # Port budgets follow the built tree, so the SDC is read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TICAL_ROOT)/flow/post_cts.tcl

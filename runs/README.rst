@@ -15,6 +15,8 @@ fftt       d905c53                placement -360.0    -24,654      n/a  n/a     
 route1     3288b79                global    -308.5    -238,141     n/a  0        n/a 20,361 um^2, 64%
                                   route
 final      1a6e4e2                placement -16.4     -66.7        n/a  n/a      n/a 18,337 um^2, 58%
+cts3       1a6e4e2                clock     +0.6      0            +12.9 n/a     n/a 19,705 um^2, 62%
+                                  tree
 ========== ====================== ========= ========= ============ ==== ======== === =====================
 
 Hold is not judged before the clock tree. Run ``route1`` stopped after global
@@ -33,3 +35,5 @@ Records:
   period.
 * 2026-12-25-mutants.rst: the surviving mutants, their new checks, and the
   ones that no port shows.
+* 2026-12-25-clock-tree-trial.rst: runs ``cts1`` to ``cts3`` on the placement
+  of run ``final``, SRAM clocks on the register tree.

@@ -33,7 +33,7 @@ named in each row. The run records are in runs/.
 | control fanout | at most 48 sinks | one flop at 73 (synthesized and placed) | `final`, `make fanout` |
 | scan | 16 chains, every flop | 16 chains of 826 or 827 flops (clk) and 384 (fab_clk) flush in the shift simulation | `final`, `make scan-sim` |
 | no control output unknown after reset | four-state run | passes | `make xcheck`, RTL of 1a6e4e2 |
-| hold at SS and FF, 8 ps | met | not run (no clock tree on this RTL) | |
+| hold at SS and FF, 8 ps | met | +12.9 ps worst after the trial tree and repair, setup WNS +0.6 ps, placement parasitics only, 13,794 hold buffers | `cts3` on the placement of `final` |
 | static IR drop | under 3% per rail | not run | |
 | stage window | 70% to 100% of the period | not run after routing; the twiddle stages sit at 59 to 73% after placement | `fftt` |
 
@@ -53,9 +53,11 @@ Open (also in signoff/pending):
   cell count at width 2.
 - One control flop over 48 sinks, and the twiddle stages under 70% of the
   period.
-- Clock tree, routing, GDS, the full sign-off run, gate-level simulation, IR
-  drop and the routed stage report. A first clock tree on older RTL gave
-  341 ps of skew and 15,290 hold buffers (runs/2026-12-25-first-clock-tree.rst).
+- Routing, GDS, the full sign-off run, gate-level simulation, IR drop and the
+  routed stage report. A trial clock tree on the final placement met setup and
+  hold with placement parasitics, but needed 13,794 hold buffers, mostly on
+  scan links that cross clock leaves; re-stitching the chains by leaf is the
+  next step (runs/2026-12-25-clock-tree-trial.rst).
 - No bench case puts independent signals in both bins of a pair (a model
   test does), and the rule to hold results when the fitted pairs carry only a
   small share of the power is not in the design (doc/design_review.rst).

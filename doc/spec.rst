@@ -210,12 +210,12 @@ the frame's saturation tag. Each is added to its 27-bit accumulator,
 ``sat27(acc + product)``. In the first frame of a window the product is written
 without reading.
 
-================== =============== =================
-RAM                bits 26:0       bits 53:27
-================== =============== =================
-accumulator RAM 0  cross sum ``CR`` cross sum ``CI``
-accumulator RAM 1  power sum ``PA`` power sum ``PB``
-================== =============== =================
+================== ================== ==================
+RAM                bits 26:0          bits 53:27
+================== ================== ==================
+accumulator RAM 0  cross sum ``CR``   cross sum ``CI``
+accumulator RAM 1  power sum ``PA``   power sum ``PB``
+================== ================== ==================
 
 Bits 63:54 are written as zero. 128 frames of 20-bit products fit 27 bits, so
 the 27-bit saturation is reached by no legal window length.
@@ -414,14 +414,16 @@ The minimum reset length covers the port synchronizer (3 edges, one of them
 for the asynchronous assertion), the reset tree (3 levels), the toggle hold
 and the other domain's synchronizer (3 of its edges):
 
-========= =========================================== ==========
-reset     minimum low time                            derivation
-========= =========================================== ==========
-rst_n     32 ``clk`` cycles with 4 ``fab_clk`` cycles 3 + 3 + 16 core edges, 3 fabric edges
-          inside them (32 cycles, 30.1 ns, cover both)
-fab_rst_n 8 ``fab_clk`` cycles with 10 ``clk`` cycles 3 + 3 + 2 fabric edges, 3 core edges
-          inside them (8 cycles, 32 ns, cover both)
-========= =========================================== ==========
+========= ============================== ====================================
+reset     minimum low time               derivation
+========= ============================== ====================================
+rst_n     32 ``clk`` cycles (30.1 ns),   3 + 3 + 16 core edges, and 3 fabric
+          which hold 4 ``fab_clk``       edges for the other side's
+          cycles                         synchronizer
+fab_rst_n 8 ``fab_clk`` cycles (32 ns),  3 + 3 + 2 fabric edges, and 3 core
+          which hold 10 ``clk`` cycles   edges for the other side's
+                                         synchronizer
+========= ============================== ====================================
 
 A reset takes hold in its domain at most 6 edges after the port falls, and the
 domain leaves it 6 edges after the port rises. The first transfer after a
@@ -487,6 +489,62 @@ fakeregfile_64x64  FFT delay RAM  8.36 x 28.0
 fakeram7_128x64    spectrum bank  16.72 x 21.6
 fakeregfile_128x64 accumulator    8.36 x 33.6
 ================== ============== ================
+
+Outline derivation
+~~~~~~~~~~~~~~~~~~
+
+The floorplan script takes the cell area of the synthesized netlist and the
+macro area, and sizes the core for 56% at 3:2. For the RTL of 1a6e4e2 (run
+``final`` of the run records):
+
+============================ =====================
+quantity                     value
+============================ =====================
+synthesized cells            95,723, 12,870 um^2
+macros                       4,865 um^2
+core at 56%                  31,667 um^2
+core                         218.0 x 145.3 um
+die (2.16 um margin)         222.3 x 149.6 um
+============================ =====================
+
+The outline is not frozen yet. The columns follow the data flow from west to
+east: west channel 0 to 19.7 um, capture 19.7 to 53.0 um, FFT 53.0 to
+138.7 um, spectrum 138.7 to 158.8 um, accumulator 158.8 to 192.0 um and the
+east strip to 218.0 um (core coordinates). Each column takes the width its
+macros, halos and 14 um channels need, and the cell area shares the rest.
+
+=========================== ================ ======== ==============
+macro                       origin (um, die) orient   west halo (um)
+=========================== ================ ======== ==============
+capture bank 0              21.870, 2.160    R0       5.0
+capture bank 1              21.870, 100.584  MX       5.0
+FFT delay RAM 0 (BF1)       73.116, 2.160    R0       4.0
+FFT delay RAM 1 (BF2)       99.468, 2.160    R0       4.0
+spectrum bank 0             144.288, 53.184  R0       3.0
+spectrum bank 1             144.288, 74.784  R0       3.0
+accumulator RAM 0           185.814, 41.184  R0       4.0
+accumulator RAM 1           185.814, 74.784  R0       4.0
+=========================== ================ ======== ==============
+
+The capture banks sit flush with the south and north core edges, leaving a
+channel of about 52 um between them, wider than the 33 um of the plan because
+the core came out taller. The halo on each macro's pin side is a soft
+blockage sized for five BUFx2 hold buffers an input at half density.
+
+The power grid is built by the flow's grid script:
+
+====== ========================================= =====================
+layer  shapes                                    connection
+====== ========================================= =====================
+M1, M2 rails on the rows                         
+M5     0.12 um straps, 5.4 um pitch; 2.7 um over  M4 SRAM pins
+       each SRAM
+M6     0.288 um straps, 5.4 um pitch
+M7     0.544 um straps, 10.8 um pitch             M6 and M8, cut pitch
+                                                 0.078 um
+M8, M9 1.6 um straps, 10.8 um pitch, block       M8 to M9 cut pitch
+       supply pins                               0.114 um
+====== ========================================= =====================
 
 Every macro has its pins on its west edge (M4) and faces the logic that uses
 them, with room beside its pins for hold buffers. Channels that hold rows are

@@ -21,15 +21,15 @@ The FFT changes that run ``fftt`` (RTL of d905c53) then placed were:
 * the window table output registered before the coefficient is formed,
 * a registered top word for the pair LIFO, with a bypass.
 
-================ ================= ================
-FFT unit         ``lvt`` worst (ps) ``fftt`` worst (ps)
-================ ================= ================
-u_fft/u_tw3      -762              +199
-u_fft/u_tw2      -375              +277
-u_fft/u_input    -130              +160
-u_fft/u_pack0    -108              +181
-u_fft/u_split    -108              +35
-================ ================= ================
+================ ==================== =====================
+FFT unit         ``lvt`` worst (ps)   ``fftt`` worst (ps)
+================ ==================== =====================
+u_fft/u_tw3      -762                 +199
+u_fft/u_tw2      -375                 +277
+u_fft/u_input    -130                 +160
+u_fft/u_pack0    -108                 +181
+u_fft/u_split    -108                 +35
+================ ==================== =====================
 
 Run ``fftt`` still read WNS -360.0 ps, because all 370 failing endpoints are in
 the regression unit, whose per-pair and solver stages are being split next.

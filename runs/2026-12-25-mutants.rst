@@ -39,5 +39,5 @@ catch them, and the design is left as it is:
 
 A weakness remains for mutant 108 of the first draw (bit 32 of the R2 sum not
 shifting), which left the draw when the regression was re-timed: it shows only
-for |R2| at or above 2^32, about 88% of the largest R2 any input can give, and
+for a magnitude of R2 at or above 2^32, about 88% of the largest R2 any input can give, and
 a seeded search reached 2^30.9. No case reaches it.

@@ -37,13 +37,13 @@ Width decision
 
 The plan estimates the other widths from the FFT's measured share, here 60%.
 
-=========== ============ =====================
-FFT_WIDTH   cells        frames
-=========== ============ =====================
-1           about 69,700 one per 512 cycles
-2           99,752       one per 256 cycles
-4           about 160,000 plus the pair FIFO, one per 128 cycles
-=========== ============ =====================
+=========== ============================== =====================
+FFT_WIDTH   cells                          frames
+=========== ============================== =====================
+1           about 69,700                   one per 512 cycles
+2           99,752                         one per 256 cycles
+4           about 160,000 and a pair FIFO  one per 128 cycles
+=========== ============================== =====================
 
 By that rule width 1 is nearest to the 53,000 cells of the mission, and its
 rate of one frame per 512 cycles still meets the frame rate goal of the

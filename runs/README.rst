@@ -6,18 +6,18 @@ Timing is setup at SS in ``func`` with placement parasitics and ideal clocks,
 from the flow's detailed placement report, before any timing repair. Area is
 the placed design area (cells, taps and macros) and its share of the core.
 
-========== ====================== ========= ========= ============ ==== ======== === =====================
-run        RTL                    stage     WNS (ps)  TNS (ps)     hold overflow DRC area
-========== ====================== ========= ========= ============ ==== ======== === =====================
-lvt        876c21f                placement -762.1    -566,169     n/a  n/a      n/a 19,374 um^2, 59%
-ci         ac8b37d with FFT edits placement -349.6    -34,876      n/a  n/a      n/a 18,424 um^2, 58%
-fftt       d905c53                placement -360.0    -24,654      n/a  n/a      n/a 19,311 um^2, 59%
-route1     3288b79                global    -308.5    -238,141     n/a  0        n/a 20,361 um^2, 64%
+========== ====================== ========= ========= ============ ====== ======== === =====================
+run        RTL                    stage     WNS (ps)  TNS (ps)     hold   overflow DRC area
+========== ====================== ========= ========= ============ ====== ======== === =====================
+lvt        876c21f                placement -762.1    -566,169     n/a    n/a      n/a 19,374 um^2, 59%
+ci         ac8b37d with FFT edits placement -349.6    -34,876      n/a    n/a      n/a 18,424 um^2, 58%
+fftt       d905c53                placement -360.0    -24,654      n/a    n/a      n/a 19,311 um^2, 59%
+route1     3288b79                global    -308.5    -238,141     n/a    0        n/a 20,361 um^2, 64%
                                   route
-final      1a6e4e2                placement -16.4     -66.7        n/a  n/a      n/a 18,337 um^2, 58%
-cts3       1a6e4e2                clock     +0.6      0            +12.9 n/a     n/a 19,705 um^2, 62%
+final      1a6e4e2                placement -16.4     -66.7        n/a    n/a      n/a 18,337 um^2, 58%
+cts3       1a6e4e2                clock     +0.6      0            +12.9  n/a      n/a 19,705 um^2, 62%
                                   tree
-========== ====================== ========= ========= ============ ==== ======== === =====================
+========== ====================== ========= ========= ============ ====== ======== === =====================
 
 Hold is not judged before the clock tree. Run ``route1`` stopped after global
 routing, so no run has a DRC count yet, and its hold was repaired by the flow

@@ -533,18 +533,18 @@ blockage sized for five BUFx2 hold buffers an input at half density.
 
 The power grid is built by the flow's grid script:
 
-====== ========================================= =====================
-layer  shapes                                    connection
-====== ========================================= =====================
-M1, M2 rails on the rows                         
-M5     0.12 um straps, 5.4 um pitch; 2.7 um over  M4 SRAM pins
-       each SRAM
-M6     0.288 um straps, 5.4 um pitch
-M7     0.544 um straps, 10.8 um pitch             M6 and M8, cut pitch
-                                                 0.078 um
-M8, M9 1.6 um straps, 10.8 um pitch, block       M8 to M9 cut pitch
-       supply pins                               0.114 um
-====== ========================================= =====================
+======= ============================================ ==========================
+layer   shapes                                       connection
+======= ============================================ ==========================
+M1 M2   rails on the rows
+M5      0.12 um straps at 5.4 um, and at 2.7 um      M4 SRAM supply pins
+        over each SRAM
+M6      0.288 um straps at 5.4 um
+M7      0.544 um straps at 10.8 um                   M6 and M8, cut pitch
+                                                     0.078 um
+M8 M9   1.6 um straps at 10.8 um, the block's        M8 to M9, cut pitch
+        supply pins                                  0.114 um
+======= ============================================ ==========================
 
 Every macro has its pins on its west edge (M4) and faces the logic that uses
 them, with room beside its pins for hold buffers. Channels that hold rows are

@@ -14,8 +14,8 @@ The detailed placement report gave::
     Design area 18337 um^2 58% utilization.
 
 The five failing endpoints are in ``u_fft/u_split``, at the bin rounding stage,
-worst -16.4 ps. Placed WNS is inside the 47 ps (5% of the period) that the
-first milestone allows.
+worst -16.4 ps. Placed WNS is inside 47 ps, the 5% of the period that timing
+at placement may miss by.
 
 ============== ========== ===================== =====================
 figure         run ``ci`` run ``final``         specification

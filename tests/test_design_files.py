@@ -1,4 +1,3 @@
-import glob
 import json
 from pathlib import Path
 

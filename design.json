@@ -4,6 +4,7 @@
     "rtl/tical.sv",
     "rtl/tical_capture.sv",
     "rtl/tical_clock_gate.sv",
+    "rtl/tical_copies.sv",
     "rtl/tical_cos_table.sv",
     "rtl/tical_fft.sv",
     "rtl/tical_fft_bf.sv",
@@ -25,9 +26,7 @@
     "rtl/tical_ram_spectrum.sv",
     "rtl/tical_regress.sv",
     "rtl/tical_regress_booth.sv",
-    "rtl/tical_regress_copies.sv",
     "rtl/tical_reset_sync.sv",
-    "rtl/tical_reset_tree.sv",
     "rtl/tical_specbuf.sv",
     "rtl/tical_sync.sv",
     "rtl/tical_xspec.sv",

@@ -52,36 +52,36 @@ module tical #(
     .rst   (fab_rst)
   );
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (1)
   ) u_core_reset_root (
-    .clk     (clk),
-    .rst_in  (core_rst),
-    .rst_out (core_rst_root)
+    .clk (clk),
+    .d   (core_rst),
+    .q   (core_rst_root)
   );
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (6)
   ) u_core_reset_tree (
-    .clk     (clk),
-    .rst_in  (core_rst_root),
-    .rst_out (core_rst_copy)
+    .clk (clk),
+    .d   (core_rst_root),
+    .q   (core_rst_copy)
   );
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (1)
   ) u_fab_reset_root (
-    .clk     (fab_clk),
-    .rst_in  (fab_rst),
-    .rst_out (fab_rst_root)
+    .clk (fab_clk),
+    .d   (fab_rst),
+    .q   (fab_rst_root)
   );
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (1)
   ) u_fab_reset_tree (
-    .clk     (fab_clk),
-    .rst_in  (fab_rst_root),
-    .rst_out (fab_rst_copy)
+    .clk (fab_clk),
+    .d   (fab_rst_root),
+    .q   (fab_rst_copy)
   );
 
   // CONFIGURATION

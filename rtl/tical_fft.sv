@@ -47,12 +47,12 @@ module tical_fft (
   // RESET
   logic [5:0] rst_copy;
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (6)
   ) u_reset_tree (
-    .clk     (clk),
-    .rst_in  (rst),
-    .rst_out (rst_copy)
+    .clk (clk),
+    .d   (rst),
+    .q   (rst_copy)
   );
 
   // INPUT STAGE
@@ -208,6 +208,7 @@ module tical_fft (
   logic [7:0] position_bf7;
   logic [7:0] position_bf8;
   logic [7:0] position_split;
+  logic [7:0] position_sin;
 
   always_ff @(posedge clk) begin
     if (rst_copy[1]) begin
@@ -243,13 +244,23 @@ module tical_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst_copy[3]) begin
       position_bf8 <= 8'd0;
       position_split <= 8'd0;
     end else begin
       position_bf8 <= position_bf7 + step(AHEAD_BF, START_BF8, AHEAD_BF, START_BF7);
       position_split <= position_bf8 + step(AHEAD_BF, START_SPLIT, AHEAD_BF, START_BF8);
+    end
+  end
+
+  // The split's sine table reads a copy of its own. Both blocks carry keep,
+  // so that synthesis does not merge the copies.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst_copy[3]) begin
+      position_sin <= 8'd0;
+    end else begin
+      position_sin <= position_bf8 + step(AHEAD_BF, START_SPLIT, AHEAD_BF, START_BF8);
     end
   end
 
@@ -587,20 +598,21 @@ module tical_fft (
   logic sat_split;
 
   tical_fft_split u_split (
-    .clk         (clk),
-    .gclk        (gclk_split),
-    .rst         (rst_copy[5:3]),
-    .scan_en     (scan_en),
-    .position    (position_split),
-    .frame_valid (slot_valid[1]),
-    .scale       (scale_one[8]),
-    .data_in     (bf8_out),
-    .pair_we     (pair_we),
-    .pair_addr   (pair_addr),
-    .pair_data   (pair_data),
-    .frame_end   (frame_end),
-    .sat_in      (sat_bf8),
-    .sat_out     (sat_split)
+    .clk          (clk),
+    .gclk         (gclk_split),
+    .rst          (rst_copy[5:3]),
+    .scan_en      (scan_en),
+    .position     (position_split),
+    .position_sin (position_sin),
+    .frame_valid  (slot_valid[1]),
+    .scale        (scale_one[8]),
+    .data_in      (bf8_out),
+    .pair_we      (pair_we),
+    .pair_addr    (pair_addr),
+    .pair_data    (pair_data),
+    .frame_end    (frame_end),
+    .sat_in       (sat_bf8),
+    .sat_out      (sat_split)
   );
 
   // FRAME DONE AND TAGS

@@ -17,7 +17,8 @@ module tical_fft_fold (
   assign index = octant[0] ? 7'd64 - 7'(offset) : 7'(offset);
 
   tical_cos_table u_table (
-    .index     (index),
+    .index_cos (index),
+    .index_sin (index),
     .cos_value (table_cos),
     .sin_value (table_sin)
   );

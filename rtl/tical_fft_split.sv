@@ -5,6 +5,7 @@ module tical_fft_split (
   input  logic [2:0]  rst,
   input  logic        scan_en,
   input  logic [7:0]  position,     // output word of BF8 in the next cycle
+  input  logic [7:0]  position_sin, // copy of position for the sine table
   input  logic        frame_valid,  // frame tags, taken before the first pair
   input  logic        scale,
   input  logic [95:0] data_in,      // three copies of the BF8 output, two for the LIFO
@@ -155,8 +156,24 @@ module tical_fft_split (
 
   assign table_index = pair_index[6] ? 7'd0 - pair_index : pair_index;
 
+  // The index keeps the low position bit as its low bit, which reaches
+  // most of the decoder, so the sine half reads its own position copy.
+  logic [7:0] reversed_sin;
+  logic [6:0] pair_index_sin;
+  logic [6:0] table_index_sin;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      reversed_sin[i] = position_sin[7 - i];
+    end
+  end
+
+  assign pair_index_sin = position_sin[0] ? 7'(8'd0 - reversed_sin) : reversed_sin[6:0];
+  assign table_index_sin = pair_index_sin[6] ? 7'd0 - pair_index_sin : pair_index_sin;
+
   tical_cos_table u_table (
-    .index     (table_index),
+    .index_cos (table_index),
+    .index_sin (table_index_sin),
     .cos_value (fold_cos),
     .sin_value (fold_sin)
   );

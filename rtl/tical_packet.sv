@@ -58,24 +58,24 @@ module tical_packet (
   // Copy 0 is the core reset state seen by the fabric and drives nothing else.
   logic [2:0] core_rst;
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (3)
   ) u_core_reset_tree (
-    .clk     (clk),
-    .rst_in  (rst),
-    .rst_out (core_rst)
+    .clk (clk),
+    .d   (rst),
+    .q   (core_rst)
   );
 
   // FABRIC RESET COPIES
   // Copy 0 is the fabric reset state seen by the core and drives nothing else.
   logic [3:0] fab_rst_copy;
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (4)
   ) u_fab_reset_tree (
-    .clk     (fab_clk),
-    .rst_in  (fab_rst),
-    .rst_out (fab_rst_copy)
+    .clk (fab_clk),
+    .d   (fab_rst),
+    .q   (fab_rst_copy)
   );
 
   // SYNCHRONIZERS

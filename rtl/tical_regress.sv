@@ -28,12 +28,12 @@ module tical_regress (
   // RESET COPIES
   logic [6:0] rst_copy;
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (7)
   ) u_reset_tree (
-    .clk     (clk),
-    .rst_in  (rst),
-    .rst_out (rst_copy)
+    .clk (clk),
+    .d   (rst),
+    .q   (rst_copy)
   );
 
   // MOMENT INDICES
@@ -150,7 +150,7 @@ module tical_regress (
   logic signed [26:0] a_cr;
   logic signed [26:0] a_ci;
 
-  tical_regress_copies #(.COPIES (9)) u_a_use (
+  tical_copies #(.COPIES (9)) u_a_use (
     .clk (clk), .d (!rst_copy[6] && pair_range), .q (a_use)
   );
 
@@ -255,11 +255,11 @@ module tical_regress (
   logic [7:0]         c_freq;
   logic [1:0]         c_weak;  // correction halves
 
-  tical_regress_copies #(.COPIES (5)) u_c_use (
+  tical_copies #(.COPIES (5)) u_c_use (
     .clk (clk), .d (!rst_copy[6] && b_use), .q (c_use)
   );
 
-  tical_regress_copies #(.COPIES (2)) u_c_weak (
+  tical_copies #(.COPIES (2)) u_c_weak (
     .clk (gclk), .d (b_weak), .q (c_weak)
   );
 
@@ -359,7 +359,7 @@ module tical_regress (
   logic signed [26:0] e_r2;
   logic [7:0]         e_freq;
 
-  tical_regress_copies #(.COPIES (5)) u_e_use (
+  tical_copies #(.COPIES (5)) u_e_use (
     .clk (clk), .d (!rst_copy[6] && d_use), .q (e_use)
   );
 
@@ -387,7 +387,7 @@ module tical_regress (
   logic signed [26:0] f_q;
   logic [7:0]         f_freq;
 
-  tical_regress_copies #(.COPIES (13)) u_f_use (
+  tical_copies #(.COPIES (13)) u_f_use (
     .clk (clk), .d (!rst_copy[6] && e_use[4]), .q (f_use)
   );
 
@@ -485,7 +485,7 @@ module tical_regress (
   logic               j_end;
   logic signed [26:0] j_t4;
 
-  tical_regress_copies #(.COPIES (4)) u_j_use (
+  tical_copies #(.COPIES (4)) u_j_use (
     .clk (clk), .d (!rst_copy[6] && i_use), .q (j_use)
   );
 
@@ -1034,67 +1034,67 @@ module tical_regress (
   logic [1:0]        multiplier_load;
   logic [1:0]        multiplier_shift;
 
-  tical_regress_copies #(.COPIES (SLICES)) u_x_work (
+  tical_copies #(.COPIES (SLICES)) u_x_work (
     .clk (clk), .d (!rst_copy[5] && x_work_next), .q (x_work)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_x_double (
+  tical_copies #(.COPIES (SLICES)) u_x_double (
     .clk (clk), .d (!rst_copy[5] && x_double_next), .q (x_double)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_x_divisor (
+  tical_copies #(.COPIES (SLICES)) u_x_divisor (
     .clk (clk), .d (!rst_copy[5] && x_divisor_next), .q (x_divisor)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_x_r0 (
+  tical_copies #(.COPIES (SLICES)) u_x_r0 (
     .clk (clk), .d (!rst_copy[5] && x_r0_next), .q (x_r0)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_y_multiplicand (
+  tical_copies #(.COPIES (SLICES)) u_y_multiplicand (
     .clk (clk), .d (!rst_copy[5] && y_multiplicand_next), .q (y_multiplicand)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_y_divisor (
+  tical_copies #(.COPIES (SLICES)) u_y_divisor (
     .clk (clk), .d (!rst_copy[5] && y_divisor_next), .q (y_divisor)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_y_work (
+  tical_copies #(.COPIES (SLICES)) u_y_work (
     .clk (clk), .d (!rst_copy[5] && y_work_next), .q (y_work)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_y_scaled (
+  tical_copies #(.COPIES (SLICES)) u_y_scaled (
     .clk (clk), .d (!rst_copy[5] && y_scaled_next), .q (y_scaled)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_work_take_sum (
+  tical_copies #(.COPIES (SLICES)) u_work_take_sum (
     .clk (clk), .d (!rst_copy[5] && work_take_sum_next), .q (work_take_sum)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_work_take_mac (
+  tical_copies #(.COPIES (SLICES)) u_work_take_mac (
     .clk (clk), .d (!rst_copy[5] && work_take_mac_next), .q (work_take_mac)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_work_take_div (
+  tical_copies #(.COPIES (SLICES)) u_work_take_div (
     .clk (clk), .d (!rst_copy[5] && work_take_div_next), .q (work_take_div)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_work_clear (
+  tical_copies #(.COPIES (SLICES)) u_work_clear (
     .clk (clk), .d (!rst_copy[5] && work_clear_next), .q (work_clear)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_work_take_j1 (
+  tical_copies #(.COPIES (SLICES)) u_work_take_j1 (
     .clk (clk), .d (!rst_copy[5] && work_take_j1_next), .q (work_take_j1)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_divisor_take_thr (
+  tical_copies #(.COPIES (SLICES)) u_divisor_take_thr (
     .clk (clk), .d (!rst_copy[5] && divisor_take_thr_next), .q (divisor_take_thr)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_divisor_take_sum (
+  tical_copies #(.COPIES (SLICES)) u_divisor_take_sum (
     .clk (clk), .d (!rst_copy[5] && divisor_take_sum_next), .q (divisor_take_sum)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_divisor_take_s0 (
+  tical_copies #(.COPIES (SLICES)) u_divisor_take_s0 (
     .clk (clk), .d (!rst_copy[5] && divisor_take_s0_next), .q (divisor_take_s0)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_divisor_take_l2 (
+  tical_copies #(.COPIES (SLICES)) u_divisor_take_l2 (
     .clk (clk), .d (!rst_copy[5] && divisor_take_l2_next), .q (divisor_take_l2)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_operand_load (
+  tical_copies #(.COPIES (SLICES)) u_operand_load (
     .clk (clk), .d (!rst_copy[5] && operand_load_next), .q (operand_load)
   );
-  tical_regress_copies #(.COPIES (SLICES)) u_operand_shift (
+  tical_copies #(.COPIES (SLICES)) u_operand_shift (
     .clk (clk), .d (!rst_copy[5] && operand_shift_next), .q (operand_shift)
   );
-  tical_regress_copies #(.COPIES (2)) u_multiplier_load (
+  tical_copies #(.COPIES (2)) u_multiplier_load (
     .clk (clk), .d (!rst_copy[5] && operand_load_next), .q (multiplier_load)
   );
-  tical_regress_copies #(.COPIES (2)) u_multiplier_shift (
+  tical_copies #(.COPIES (2)) u_multiplier_shift (
     .clk (clk), .d (!rst_copy[5] && operand_shift_next), .q (multiplier_shift)
   );
 
@@ -1115,7 +1115,7 @@ module tical_regress (
   logic       post_bw;
   logic       post_flags;
 
-  tical_regress_copies #(.COPIES (3)) u_post_new (
+  tical_copies #(.COPIES (3)) u_post_new (
     .clk (clk), .d (!rst_copy[5] && post_new_next), .q (post_new)
   );
 

@@ -29,12 +29,12 @@ module tical_specbuf (
   // RESET
   logic rst_local;
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (1)
   ) u_reset_tree (
-    .clk     (clk),
-    .rst_in  (rst),
-    .rst_out (rst_local)
+    .clk (clk),
+    .d   (rst),
+    .q   (rst_local)
   );
 
   // FRAME ORDER

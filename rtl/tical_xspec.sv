@@ -27,12 +27,12 @@ module tical_xspec (
   // RESET
   logic rst_local;
 
-  tical_reset_tree #(
+  tical_copies #(
     .COPIES (1)
   ) u_reset_tree (
-    .clk     (clk),
-    .rst_in  (rst),
-    .rst_out (rst_local)
+    .clk (clk),
+    .d   (rst),
+    .q   (rst_local)
   );
 
   // VALID PIPELINE

@@ -1,5 +1,5 @@
 // Registered copies of one control bit, each kept as its own flop.
-module tical_regress_copies #(
+module tical_copies #(
   parameter int COPIES = 2
 ) (
   input  logic              clk,
@@ -7,15 +7,16 @@ module tical_regress_copies #(
   output logic [COPIES-1:0] q
 );
 
-  // Yosys merges equal flops unless the flop cell itself carries keep.
+  // Yosys merges equal flops unless the flop cell itself carries keep, and
+  // only an attribute on the always_ff reaches the cell.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    logic bit_copy;
+    logic copy_q;
 
     (* keep *) always_ff @(posedge clk) begin
-      bit_copy <= d;
+      copy_q <= d;
     end
 
-    assign q[copy] = bit_copy;
+    assign q[copy] = copy_q;
   end
 
 endmodule

@@ -26,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(if $(FROZEN_RTL),VERILOG_FILES="$(FROZEN_RTL)")
 
-.PHONY: synth floorplan place global-place ci-flow ci-check check-floorplan report-place early freeze clean
+.PHONY: synth floorplan place global-place cts grt route finish ci-flow ci-check check-floorplan report-place early freeze clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -43,6 +43,18 @@ global-place: floorplan
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 $(WORK)/%.def: $(RESULTS)/%.odb
 	openroad -exit -no_init -python flow/write_def.py $< $@

@@ -58,6 +58,12 @@ foreach entry $::macro_clock_pins {
   $iterm connect $best
   puts "$inst_name/$pin_name on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its driver"
 }
+
+# SCAN ORDER
+# The chains are stitched again now that the clock leaves exist, with the
+# flops of each leaf kept together.
+set ::tical_scan_order leaf
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_stitch.tcl]
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -38,7 +38,7 @@ namespace eval tical_scan {
           set step 0
         } elseif {[regexp {^(BUF|HB)} $master]} {
           set step 0
-        } elseif {[string match INV* $master]} {
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
           set step 1
         } else {
           utl::warn FLW 921 "$port reaches $pin of [$inst getName] ($master), which is not followed"
@@ -83,31 +83,65 @@ namespace eval tical_scan {
   }
 
   # ORDER BY LOCATION
-  # A serpentine over vertical bands of the flops' bounding box. The band width
-  # of sqrt(3 A / N) is the usual optimum of the strip method for spread points.
-  proc serpentine {units} {
-    if {[llength $units] == 0} {
+  # A serpentine over vertical bands of the points' bounding box. Each point
+  # is {x y item}. The band width of sqrt(3 A / N) is the usual optimum of the
+  # strip method for spread points.
+  proc serpentine {points} {
+    if {[llength $points] == 0} {
       return {}
     }
-    set xs {}
-    set ys {}
-    foreach unit $units {
-      lassign [center [lindex $unit 0]] x y
-      lappend xs $x
-      lappend ys $y
-    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
     set x_min [tcl::mathfunc::min {*}$xs]
     set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
     set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set band_width [expr {sqrt(3.0 * $width * $height / [llength $units])}]
+    set band_width [expr {sqrt(3.0 * $width * $height / [llength $points])}]
     set bands [expr {max(1, int(round($width / $band_width)))}]
     set keyed {}
-    foreach unit $units x $xs y $ys {
+    foreach point $points {
+      lassign $point x y item
       set band [expr {min($bands - 1, int(($x - $x_min) * $bands / $width))}]
       set key [expr {$band % 2 ? -$y : $y}]
-      lappend keyed [list $band $key $unit]
+      lappend keyed [list $band $key $item]
     }
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  }
+
+  proc unit_point {unit} {
+    return [list {*}[center [lindex $unit 0]] $unit]
+  }
+
+  # Before the clock tree the units are ordered by place alone. After it,
+  # the units of one clock leaf are kept together and the leaves are ordered
+  # by place, so that most links join flops of one leaf and need no hold
+  # buffer for the skew between leaves.
+  proc order_units {units order} {
+    if {$order ne "leaf"} {
+      return [serpentine [lmap unit $units {unit_point $unit}]]
+    }
+    set groups [dict create]
+    foreach unit $units {
+      set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+      dict lappend groups [$leaf getName] $unit
+    }
+    set group_points {}
+    dict for {leaf members} $groups {
+      set x 0
+      set y 0
+      foreach unit $members {
+        lassign [center [lindex $unit 0]] unit_x unit_y
+        set x [expr {$x + $unit_x}]
+        set y [expr {$y + $unit_y}]
+      }
+      set count [llength $members]
+      lappend group_points [list [expr {$x / $count}] [expr {$y / $count}] $members]
+    }
+    set ordered {}
+    foreach members [serpentine $group_points] {
+      lappend ordered {*}[serpentine [lmap unit $members {unit_point $unit}]]
+    }
+    utl::info FLW 937 "[llength $units] scan units ordered over [dict size $groups] clock leaves"
+    return $ordered
   }
 
   # SPLIT
@@ -184,7 +218,7 @@ namespace eval tical_scan {
     return $bterm
   }
 
-  proc stitch {map_file} {
+  proc stitch {map_file {order place}} {
     set block [ord::get_db_block]
     set domains {clk fab_clk}
     array set chain_count {clk 15 fab_clk 1}
@@ -259,7 +293,7 @@ namespace eval tical_scan {
         }
         lappend units $unit
       }
-      foreach flops [divide [serpentine $units] $chain_count($domain)] {
+      foreach flops [divide [order_units $units $order] $chain_count($domain)] {
         lappend chain_list [list $domain $flops]
       }
     }
@@ -392,7 +426,11 @@ if {[info exists ::env(TICAL_SCAN_MAP)]} {
 } else {
   set scan_map scan_chains.txt
 }
-tical_scan::stitch $scan_map
+if {[info exists ::tical_scan_order]} {
+  tical_scan::stitch $scan_map $::tical_scan_order
+} else {
+  tical_scan::stitch $scan_map
+}
 if {[info exists ::env(TICAL_STITCH_OUT)]} {
   write_db $::env(TICAL_STITCH_OUT)
 }

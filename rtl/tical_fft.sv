@@ -208,6 +208,7 @@ module tical_fft (
   logic [7:0] position_bf7;
   logic [7:0] position_bf8;
   logic [7:0] position_split;
+  logic [7:0] position_cos;
   logic [7:0] position_sin;
 
   always_ff @(posedge clk) begin
@@ -254,8 +255,16 @@ module tical_fft (
     end
   end
 
-  // The split's sine table reads a copy of its own. Both blocks carry keep,
-  // so that synthesis does not merge the copies.
+  // The halves of the split's table read copies of their own. Every copy's
+  // block carries keep, so that synthesis does not merge them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst_copy[3]) begin
+      position_cos <= 8'd0;
+    end else begin
+      position_cos <= position_bf8 + step(AHEAD_BF, START_SPLIT, AHEAD_BF, START_BF8);
+    end
+  end
+
   (* keep *) always_ff @(posedge clk) begin
     if (rst_copy[3]) begin
       position_sin <= 8'd0;
@@ -603,6 +612,7 @@ module tical_fft (
     .rst          (rst_copy[5:3]),
     .scan_en      (scan_en),
     .position     (position_split),
+    .position_cos (position_cos),
     .position_sin (position_sin),
     .frame_valid  (slot_valid[1]),
     .scale        (scale_one[8]),

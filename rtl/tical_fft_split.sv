@@ -5,7 +5,8 @@ module tical_fft_split (
   input  logic [2:0]  rst,
   input  logic        scan_en,
   input  logic [7:0]  position,     // output word of BF8 in the next cycle
-  input  logic [7:0]  position_sin, // copy of position for the sine table
+  input  logic [7:0]  position_cos, // copies of position for the table halves
+  input  logic [7:0]  position_sin,
   input  logic        frame_valid,  // frame tags, taken before the first pair
   input  logic        scale,
   input  logic [95:0] data_in,      // three copies of the BF8 output, two for the LIFO
@@ -137,9 +138,12 @@ module tical_fft_split (
   // TWIDDLE W512^k
   // k is 1 to 127, so only octants 0 and 1 occur and both parts are taken
   // as magnitudes, cos and sin. The table is read from the position and its
-  // output registered with index_now, so that no flop drives the table
-  // decoder. Each row set has its own copy of the digits.
-  logic [6:0] table_index;
+  // output registered with index_now. The low table index bit is the top
+  // position bit and reaches most of the decoder, so each half of the table
+  // reads a position copy of its own. Each row set has its own copy of the
+  // digits.
+  logic [6:0] table_index_cos;
+  logic [6:0] table_index_sin;
   logic [13:0] fold_cos;
   logic [13:0] fold_sin;
   logic [13:0] table_cos;
@@ -154,25 +158,21 @@ module tical_fft_split (
   logic [6:0] sin_double;
   logic [6:0] sin_single;
 
-  assign table_index = pair_index[6] ? 7'd0 - pair_index : pair_index;
-
-  // The index keeps the low position bit as its low bit, which reaches
-  // most of the decoder, so the sine half reads its own position copy.
-  logic [7:0] reversed_sin;
-  logic [6:0] pair_index_sin;
-  logic [6:0] table_index_sin;
-
-  always_comb begin
+  function automatic logic [6:0] table_entry(input logic [7:0] word);
+    logic [7:0] flipped;
+    logic [6:0] mirrored;
     for (int i = 0; i < 8; i++) begin
-      reversed_sin[i] = position_sin[7 - i];
+      flipped[i] = word[7 - i];
     end
-  end
+    mirrored = word[0] ? 7'(8'd0 - flipped) : flipped[6:0];
+    return mirrored[6] ? 7'd0 - mirrored : mirrored;
+  endfunction
 
-  assign pair_index_sin = position_sin[0] ? 7'(8'd0 - reversed_sin) : reversed_sin[6:0];
-  assign table_index_sin = pair_index_sin[6] ? 7'd0 - pair_index_sin : pair_index_sin;
+  assign table_index_cos = table_entry(position_cos);
+  assign table_index_sin = table_entry(position_sin);
 
   tical_cos_table u_table (
-    .index_cos (table_index),
+    .index_cos (table_index_cos),
     .index_sin (table_index_sin),
     .cos_value (fold_cos),
     .sin_value (fold_sin)

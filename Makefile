@@ -26,13 +26,18 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(if $(FROZEN_RTL),VERILOG_FILES="$(FROZEN_RTL)")
 
-.PHONY: synth floorplan place global-place cts grt route finish ci-flow ci-check check-floorplan report-place early freeze clean
+.PHONY: synth floorplan place global-place cts grt route finish signoff ci-flow ci-check check-floorplan report-place early freeze clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
+# The core outline was frozen with the RTL, from the synthesized area at 56%
+# starting utilization and 3:2. The floorplan script still prints the
+# outline that the netlist would give.
+FROZEN_CORE := 218.052x145.260
+
 $(WORK)/floorplan/outline.mk: $(RESULTS)/1_synth.odb flow/floorplan.py
-	openroad -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(WORK)/floorplan
+	openroad -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(WORK)/floorplan --core $(FROZEN_CORE)
 
 floorplan: synth
 	$(MAKE) --no-print-directory $(WORK)/floorplan/outline.mk
@@ -87,6 +92,24 @@ report-place:
 
 early:
 	signoff run signoff/tical.toml --early $(PLACED) --out build/flow/early
+
+# SIGN-OFF
+# The sign-off command and every own check run even when one fails, and the
+# target fails at the end if any did.
+FINAL_ODB := $(RESULTS)/6_final.odb
+OWN_CHECKS := xcheck scan-sim scan-sim-selftest fanout slvt stage-report clock-report
+OWN_CHECK_VARS := CHECKS_RESULTS=$(RESULTS) SCAN_ODB=$(FINAL_ODB) FANOUT_ODB=$(FINAL_ODB) \
+	SLVT_ODB=$(FINAL_ODB) STAGE_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB)
+
+signoff: finish
+	@failed=""; \
+	signoff run signoff/tical.toml -D flow=$(VARIANT) -j 4 --out build/signoff/tical || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(FINAL_ODB) || failed="$$failed check-floorplan"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 freeze:
 	mkdir -p $(WORK)/rtl

@@ -494,24 +494,27 @@ Outline derivation
 ~~~~~~~~~~~~~~~~~~
 
 The floorplan script takes the cell area of the synthesized netlist and the
-macro area, and sizes the core for 56% at 3:2. For the RTL of 1a6e4e2 (run
-``final`` of the run records):
+macro area, and sizes the core for 56% at 3:2. For the frozen RTL (66c196a,
+run ``base`` of the run records):
 
 ============================ =====================
 quantity                     value
 ============================ =====================
-synthesized cells            95,723, 12,870 um^2
+synthesized cells            95,700, 12,872 um^2
 macros                       4,865 um^2
-core at 56%                  31,667 um^2
-core                         218.0 x 145.3 um
-die (2.16 um margin)         222.3 x 149.6 um
+core at 56%                  31,672 um^2
+core                         218.052 x 145.260 um, 31,674 um^2
+die (2.16 um margin)         222.372 x 149.580 um
+die area                     33,262 um^2
 ============================ =====================
 
-The outline is not frozen yet. The columns follow the data flow from west to
-east: west channel 0 to 19.7 um, capture 19.7 to 53.0 um, FFT 53.0 to
-138.7 um, spectrum 138.7 to 158.8 um, accumulator 158.8 to 192.0 um and the
-east strip to 218.0 um (core coordinates). Each column takes the width its
-macros, halos and 14 um channels need, and the cell area shares the rest.
+The outline was frozen with the RTL and the flow now takes the core from the
+Makefile (``FROZEN_CORE``). The floorplan script still prints the outline that
+a new netlist would give, so a drift shows. The columns follow the data flow
+from west to east: west channel 0 to 19.7 um, capture 19.7 to 53.0 um, FFT
+53.0 to 138.7 um, spectrum 138.7 to 158.9 um, accumulator 158.9 to 192.1 um
+and the east strip to 218.1 um (core coordinates). Each column takes the width
+its macros, halos and 14 um channels need, and the cell area shares the rest.
 
 =========================== ================ ======== ==============
 macro                       origin (um, die) orient   west halo (um)
@@ -522,8 +525,8 @@ FFT delay RAM 0 (BF1)       73.116, 2.160    R0       4.0
 FFT delay RAM 1 (BF2)       99.468, 2.160    R0       4.0
 spectrum bank 0             144.288, 53.184  R0       3.0
 spectrum bank 1             144.288, 74.784  R0       3.0
-accumulator RAM 0           185.814, 41.184  R0       4.0
-accumulator RAM 1           185.814, 74.784  R0       4.0
+accumulator RAM 0           185.868, 41.184  R0       4.0
+accumulator RAM 1           185.868, 74.784  R0       4.0
 =========================== ================ ======== ==============
 
 The capture banks sit flush with the south and north core edges, leaving a
@@ -553,3 +556,14 @@ rails on M1 and M2, straps on M5 and M6 with a macro grid over each SRAM,
 sparse M7 straps joining M6 to M8, and M8 and M9 straps that carry power and
 form the block's supply pins. Static IR drop stays under 3% on each rail at the
 workload's power with 1.5 mW added for each SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at 66c196a, with the outline above (core 218.052 x
+145.260 um, die 222.372 x 149.580 um, 33,262 um^2). The last changes before
+the freeze gave each half of the split's table its own position copy, which
+the control fanout report asked for, and merged the two copy modules into
+``tical_copies``. From the freeze on, coverage runs in CI, and every RTL change
+needs a reason from a report, a review or a failing test, given in its commit
+and in the run records.

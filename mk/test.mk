@@ -1,5 +1,5 @@
 # UNIT TESTS AND FUNCTIONAL SIGN-OFF
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: test model-test signoff-function cases
 

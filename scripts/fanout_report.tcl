@@ -148,20 +148,25 @@ proc datapath_pattern {name patterns} {
   return ""
 }
 
-# Sinks of a net through buffers and inverters. Scan inputs are left out,
-# because stitching adds one to every flop and shift is not timed at speed.
+# Sinks of a net through buffers and inverters, which include the repair
+# buffers (hold, rebuffer, split) and the clock inverters. Scan inputs are left
+# out, because stitching adds one to every flop and shift is not timed at speed.
+# Clock nets belong to the tree and are not walked.
 proc sink_count {net} {
   set count 0
   set queue [list $net]
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
@@ -210,7 +215,13 @@ foreach inst [$block getInsts] {
 set rows [lsort -integer -decreasing -index 0 $rows]
 
 # REPORT
-puts "Flops over $limit sinks through buffers and inverters:"
+set report [open [expr {[info exists ::env(TICAL_REPORT)] ? $::env(TICAL_REPORT) : "/dev/null"}] w]
+proc say {{line ""}} {
+  puts $line
+  puts $::report $line
+}
+
+say "Flops over $limit sinks through buffers and inverters:"
 set over 0
 set control_over 0
 foreach row $rows {
@@ -222,26 +233,28 @@ foreach row $rows {
   if {$class eq "control"} {
     incr control_over
   }
-  puts [format "  %5d  %-8s  %s" $count $class $name]
+  say [format "  %5d  %-8s  %s" $count $class $name]
 }
 if {$over == 0} {
-  puts "  none"
+  say "  none"
 }
-puts ""
-puts "Worst 20:"
-puts [format "  %5s  %-8s  %s" sinks class flop]
+say
+say "Worst 20:"
+say [format "  %5s  %-8s  %s" sinks class flop]
 foreach row [lrange $rows 0 19] {
   lassign $row count class name
-  puts [format "  %5d  %-8s  %s" $count $class $name]
+  say [format "  %5d  %-8s  %s" $count $class $name]
 }
 set unused [lmap {pattern reason} $datapath {expr {[dict exists $matched $pattern] ? [continue] : $pattern}}]
 if {[llength $unused] > 0} {
-  puts ""
-  puts "Datapath patterns that match no flop: $unused"
+  say
+  say "Datapath patterns that match no flop: $unused"
 }
-puts ""
+say
 if {$control_over > 0} {
-  puts "FANOUT FAIL: $control_over control flops of $flops drive more than $limit sinks ($over flops over in all)"
+  say "FANOUT FAIL: $control_over control flops of $flops drive more than $limit sinks ($over flops over in all)"
+  close $report
   exit 1
 }
-puts "FANOUT PASS: no control flop of $flops drives more than $limit sinks ($over datapath flops over)"
+say "FANOUT PASS: no control flop of $flops drives more than $limit sinks ($over datapath flops over)"
+close $report

@@ -116,6 +116,10 @@ foreach pin $network_pins {
   }
 }
 set slews [lsort -real -decreasing -index 1 $slews]
+set slew_at [dict create]
+foreach entry $slews {
+  dict set slew_at [lindex $entry 0] [lindex $entry 1]
+}
 
 set limits [dict create]
 dict for {name net} $nets {
@@ -188,11 +192,12 @@ foreach clock $clocks {
   set setup_skew [expr {[dict exists $openskew $clock setup] ? [dict get $openskew $clock setup] : "-"}]
   set hold_skew [expr {[dict exists $openskew $clock hold] ? [dict get $openskew $clock hold] : "-"}]
   say "  OpenSTA report_clock_skew, uncertainty and CRPR included: setup $setup_skew, hold $hold_skew"
-  say "  SRAM clock pins:"
-  foreach sink $all {
-    if {[lindex $sink 2] eq "sram"} {
-      say [format "    %8.1f  %s" [lindex $sink 1] [lindex $sink 0]]
-    }
+  set srams [lmap sink $all {expr {[lindex $sink 2] eq "sram" ? $sink : [continue]}}]
+  if {[llength $srams] > 0} {
+    say "  SRAM clock pins (arrival, slew):"
+  }
+  foreach sink $srams {
+    say [format "    %8.1f %6.1f  %s" [lindex $sink 1] [dict get $slew_at [lindex $sink 0]] [lindex $sink 0]]
   }
   say "  latest sinks:"
   foreach sink [lreverse [lrange $all end-2 end]] {

@@ -24,6 +24,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [files]
 synth = "build/flow/$flow/results/asap7/tical/base/1_2_yosys.v"
 odb = "build/flow/$flow/results/asap7/tical/base/$stage.odb"
+gds = "build/flow/$flow/results/asap7/tical/base/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(if $(FROZEN_RTL),VERILOG_FILES="$(FROZEN_RTL)")
 
-.PHONY: synth floorplan place global-place cts grt route finish signoff ci-flow ci-check check-floorplan report-place early freeze clean
+.PHONY: synth floorplan place global-place cts grt route eco finish signoff ci-flow ci-check check-floorplan report-place early freeze clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -58,7 +58,17 @@ grt: cts
 route: cts
 	$(ORFS) route
 
-finish: route
+# The ECO stage works on the routed database before fill and the final
+# report, and its result takes the place of 5_route.odb.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+finish: eco
 	$(ORFS) finish
 
 $(WORK)/%.def: $(RESULTS)/%.odb

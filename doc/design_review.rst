@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work by
-reviewers who had no part in it. Each row gives the failing case that was
-shown, its severity, the fix now in the specification, and the test or run
-that covers it. Rows marked open are not yet closed by a passing test or run.
+The design review of the plan gave the findings below. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Rows marked open are not yet closed by a passing test or run.
 
 Findings on the plan
 --------------------

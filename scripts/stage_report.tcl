@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 if {[info exists ::env(TICAL_SPEF)] && $::env(TICAL_SPEF) ne ""} {
   read_spef $::env(TICAL_SPEF)
-  set parasitics "extracted, $::env(TICAL_SPEF)"
+  set parasitics "read from $::env(TICAL_SPEF)"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

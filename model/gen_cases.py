@@ -85,6 +85,37 @@ def power_climb(seed, scale, target):
     return [int(v) for v in frame]
 
 
+def mirror_frame(amplitude, leak):
+    """Channel A puts every bin k below 128 at the corner amplitude (1 + j) and
+    its mirror 256 - k at the conjugate, as a pulse at the frame centre with its
+    quadrature pair. Channel B carries an inverted copy of A, interpolated
+    between A's samples and scaled by leak.
+    """
+    half = signals.FRAME_SAMPLES // 2
+    spectrum = np.zeros(half, complex)
+    spectrum[1:half // 2] = amplitude * (1 + 1j) * (-1.0) ** np.arange(1, half // 2)
+    spectrum[half // 2 + 1:] = np.conj(spectrum[half // 2 - 1:0:-1])
+    even = np.fft.ifft(spectrum).real
+    windowed = np.zeros(signals.FRAME_SAMPLES)
+    windowed[0::2] = even
+    windowed[1::2] = -leak * (even + np.roll(even, -1)) / 2
+
+    # undo the window, clamped where it is near zero
+    frame = []
+    for n, value in enumerate(windowed):
+        coefficient = model.hann(n)
+        sample = round(value * 512 / coefficient) if coefficient else 0
+        frame.append(max(-2048, min(2047, sample)))
+    return frame
+
+
+def window_r2(frame, scale):
+    """R2 of a window of 128 copies of one frame."""
+    _, products, _ = model.process_frame(frame, scale)
+    sums = [None] + [tuple(128 * v for v in p) for p in products[1:]]
+    return model.moments(sums, model.RESET_KMIN, model.RESET_KMAX).R2
+
+
 def build_cases():
     tone = [Tone(50.37, 0.7, 0.3)]
     mixed = [Tone(40.3, 0.4, 0.3), Tone(200.7, 0.4, 1.3)]
@@ -145,6 +176,16 @@ def build_cases():
     climbed = power_climb(11, 0x001, int(1.05 * (1 << 31)))
     cases.append(Case("power_t4", [climbed] * 128, signals.IDEAL, "clipped high-pass noise frame",
                       window=128, scale=0x001, spacing=288, expected_flags=model.FLAG_SATURATED))
+
+    # R2 ABOVE 2^32
+    # Bit 32 of the R2 sum is set only when nearly every pair has a full-scale
+    # cross product and its upper bin is the stronger one, so that f = 256 - k.
+    # Channel A alone would give each pair's bins as conjugates of equal power.
+    # The 1% inverted copy on channel B makes the upper bin the stronger.
+    mirror = mirror_frame(32000, 0.01)
+    assert window_r2(mirror, 0x000) >= 1 << 32
+    cases.append(Case("power_r2", [mirror] * 128, signals.IDEAL, "corner spectrum from a centred pulse",
+                      window=128, scale=0x000, spacing=288, expected_flags=model.FLAG_SATURATED))
 
     # QUIET
     zero = [[0] * signals.FRAME_SAMPLES for _ in range(16)]

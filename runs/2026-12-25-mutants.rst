@@ -41,3 +41,106 @@ A weakness remains for mutant 108 of the first draw (bit 32 of the R2 sum not
 shifting), which left the draw when the regression was re-timed: it shows only
 for a magnitude of R2 at or above 2^32, about 88% of the largest R2 any input can give, and
 a seeded search reached 2^30.9. No case reaches it.
+
+Draw on cff964b
+---------------
+
+The CI run of the ``mutants`` check on main at cff964b met both bars and left
+six survivors: 6, 13, 17, 95, 100 and 109. Since the draw above, ``tical_copies``
+has replaced the reset tree and the regression copy modules, and each half of
+the split's table reads a position copy of its own. We read every survivor in
+the run's mutated design and in the RTL it comes from.
+
+======== ============================================= ==========================================
+survivor mutant                                        answer
+======== ============================================= ==========================================
+6        ``u_fft.last_one`` inverted                   argument for 6 above
+13       ``u_xspec.pipe_enable`` stuck at 1            argument for 13 and 95 above
+17       ``u_fft.u_pack1.out_next[7]`` hold inverted   argument for 16 above
+95       ``u_xspec.u_acc0.ren`` stuck at 1             argument for 13 and 95 above
+100      ``phase == 8'd2`` inverted in                 argument for 101 above
+         ``u_capture.frame_valid``
+109      ``u_regress.acc_shift[0]`` stuck at 0 in the  case ``power_r2`` in run ``saturation``
+         logic of ``u_regress.moment``
+======== ============================================= ==========================================
+
+The five older arguments still hold for this text:
+
+* 6: the slot tag registers are unchanged. ``slot_tags[0]`` and ``slot_tags[1]``
+  are copies of the same slot start and rise together once a slot, so
+  ``last_two`` reads ``last_one`` 256 cycles after its load, when the toggling
+  flop shows the loaded value again.
+* 17: ``tical_fft_ram_delay`` is unchanged. Its position steps every cycle and
+  the FFT gates change only at slot starts, 256 cycles apart, so ``odd_word``
+  alternates on consecutive gated edges and ``out_next`` is read on the edge
+  after its load. After a reset the first read may see a toggled bit, but that
+  word belongs to the empty slot before the first frame.
+* 13 and 95: ``tical_xspec`` changed only in its reset copy, still one flop.
+  The gated registers are used only under the free-running valid bits, and
+  the extra reads of accumulator RAM 0 are masked by the first-frame flag or
+  feed no write.
+* 100: the snapshot request and its handshake are unchanged apart from the
+  copy module, so ``cfg_enable`` still changes 10 to 30 cycles into a slot or
+  under reset, never between phases 1 and 2.
+
+Survivor 109 is the weakness noted above for mutant 108 of the first draw. The
+mutant read merges the 16 copies of ``acc_shift`` into one flop (synthesis
+keeps all 16), and the mutant cuts its enable to a single bit, bit 32 of the R2 sum (``moment[6][32]`` in the
+mutated design), which then holds while the sums are shifted. The operand's
+bits 31 down to 32 - n all take that bit, so the solve changes only when R2 lies
+outside -2^32 to 2^32 - 1 and n is 2 or more. A bench case already reached the
+shift, since ``power_t4`` has S0 at 2^32.8 and n = 3, but its R2 is -559,364.
+
+R2 is at most about half of S0, and it reaches 2^32 only when nearly every pair
+has a full-scale cross product with its upper bin the stronger, so that
+f = 256 - k. The seeded search had stopped at 2^30.9, so we built the frame
+instead. Channel A is a pulse at the frame centre with its quadrature pair,
+which puts every bin below 128 at the corner (1 + j) times 32,000 and its mirror
+at the conjugate. Channel B is a 1% inverted copy of A, interpolated between
+A's samples, so the upper bin of every pair is the stronger. The samples are the
+windowed target divided by the Hann coefficient and clamped. With SCALE 0x000
+and 128 copies of the frame:
+
+=================== ============== ==============
+quantity            ``power_t4``   ``power_r2``
+=================== ============== ==============
+S0                  7,283,579,136  15,853,061,632
+n                   3              4
+R2                  -559,364       4,636,194,910
+R2 operand, RTL     -69,921        289,762,181
+R2 operand, mutant  -69,921        -247,108,731
+a0 expected         -283,454       4,194,942
+a2 expected         514,052        -3,009
+=================== ============== ==============
+
+With the mutant's operand the model gives a0 = 8,388,607 and a2 = -8,388,607
+for ``power_r2``, the limits of the divider. The generator
+asserts that the case's R2 is at least 2^32, and that assertion fails with the
+channel B copy left out (R2 at 2^31.4). We switched the mutant on in two ways,
+with the same two failures (the lines are from the first):
+
+* a copy of the RTL in which ``moment[M_R2][32]`` does not shift, built with
+  Verilator and the new bench, run ``saturation``
+* the CI run's own bench binary with ``+signoff_mutant=109``, reading a copy of
+  the cases in which ``power_r2`` stands in for ``power_t4``
+
+::
+
+  BENCH FAIL saturation power_r2: window 0 coef_gain: expected 0040027e, seen 007fffff (cycle 92264)
+  BENCH FAIL saturation power_r2: window 0 estimate a0: expected 0040027e, seen 007fffff (cycle 92302)
+
+The CI binary passes the same cases with no mutant switched on. Signoff
+``design,bench`` passes on the new bench and cases, and pytest passes 22 of 22.
+
+================== ================ ================
+run ``saturation`` before           after
+================== ================ ================
+cases              3                4
+clk cycles         54,020           92,991
+wall time          1.06 s           1.25 s
+all 11 runs        9.7 s            10.6 s
+survivor 109       survived         fails the run
+================== ================ ================
+
+We did not rerun the full ``mutants`` check, which would take about 15 minutes
+at three jobs, so the verdict for 109 is from the two hand runs above.

@@ -1549,6 +1549,7 @@ module tical_tb;
         run_case("saturation", 1'b1, 1'b0, 1'b1);
         run_case("saturation_split", 1'b1, 1'b0, 1'b1);
         run_case("power_t4", 1'b1, 1'b0, 1'b0);
+        run_case("power_r2", 1'b1, 1'b0, 1'b0);
       end
       "config":     run_config();
       "window":     run_window();

@@ -381,6 +381,18 @@ regression unit and the capture read register, each from a registered enable.
 Every gate is forced open while its domain is in reset and while ``scan_en`` is
 high.
 
+The clock trees are built by the flow's tree builder with BUFx24 at the root
+and BUFx12 leaves of at most 20 sinks within 30 um, and clock wires are
+estimated on M5. Before the tree is built the SRAM clock pins are taken off
+their nets, so that no separate macro tree arrives ahead of the flops. Right
+after the tree each SRAM is hung on the nearest leaf of its register tree, and
+the scan chains are stitched again with the flops of each leaf kept together,
+so that most scan links need no hold buffer for the skew between leaves. The
+SDC is then read again with the built tree before timing and hold repair.
+After detailed routing the ECO stage gives each SRAM a leaf buffer of its own
+beside its clock pins, fed from the net that feeds its former leaf, because the
+shared leaves left the SRAM clock pins with slow edges.
+
 Resets
 ------
 

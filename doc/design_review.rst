@@ -58,19 +58,21 @@ Findings on the plan
        ``coef_valid`` is X after reset.
      - serious
      - Every clock gate is forced open while its domain is in reset.
-     - the four-state Icarus run (``make xcheck``) passes on the RTL. Open:
-       gate-level runs from random and all-ones starts are not run yet, and
-       the Icarus run takes an X condition in an ``if`` as false, so it missed
-       two removed resets when it was tried on bad copies.
+     - the four-state Icarus run (``make xcheck``) passes on the RTL, and
+       signoff ``gatesim`` passed on the synthesized and clock-tree netlists of
+       run ``cts3`` (RTL of 1a6e4e2) from three random starts and from all
+       ones. The Icarus run takes an X condition in an ``if`` as false, so it
+       missed two removed resets when it was tried on bad copies.
    * - The reset synchronizer's last flop drives thousands of resets, and a
        LIFO read pointer bit drives about 1,024 select pins.
      - serious
      - Registered reset tree with no flop over 48 resets, datapath registers
        without reset, cloned pointers.
-     - open: the control fanout report (``make fanout``) passes every flop
-       but one on the synthesized netlist. ``u_fft/position_split[7]`` drives
-       73 pins of the split's cosine table through the bit reversal. The
-       routed report and the equivalence proof of the clones are not run.
+     - the control fanout report (``make fanout``) passes on the placed
+       frozen RTL (run ``base``, 12,790 flops, none over 48) after each half
+       of the split's table got its own position copy, and signoff ``equiv``
+       proves the clock-tree netlist of ``base`` equal to its synthesized
+       netlist with the clones. The report on a routed database is not run.
    * - A core reset between the fabric's request sampling and its capture
        clears the held results under the capture.
      - serious
@@ -81,14 +83,19 @@ Findings on the plan
        800 ps of logic before layout fails every stage.
      - serious
      - 600 to 650 ps of logic a stage before layout.
-     - placed timing at SS in the run records; the routed stage report is
-       open.
+     - placed timing at SS in the run records. Open: the stage report
+       (``make stage-report``) puts 102 of 162 stages outside 70 to 100% on
+       the clock-tree database of ``base`` (placement parasitics), the Booth
+       digit and twiddle carry-save ranks lowest at 28 to 48%.
    * - The cross-product pipeline with a separate rounding stage has that
        stage at 39% of the period.
      - serious
      - Two product stages, the second ending with the rounding. The
        accumulator update is reported apart.
-     - open: the routed stage report is not built yet.
+     - open: the stage report lists the cross-product rows at 82 to 88% and
+       their rounding at 86 to 92%, and the accumulator update apart at 81 to
+       93% (``base``, placement parasitics), but the Booth digit ranks of the
+       products sit under 70%, and no routed report exists.
    * - The size check allowed three times the estimated cells.
      - minor
      - The planned size ratio is 1.0.

@@ -6,22 +6,33 @@ Timing is setup at SS in ``func`` with placement parasitics and ideal clocks,
 from the flow's detailed placement report, before any timing repair. Area is
 the placed design area (cells, taps and macros) and its share of the core.
 
-========== ====================== ========= ========= ============ ====== ======== === =====================
-run        RTL                    stage     WNS (ps)  TNS (ps)     hold   overflow DRC area
-========== ====================== ========= ========= ============ ====== ======== === =====================
-lvt        876c21f                placement -762.1    -566,169     n/a    n/a      n/a 19,374 um^2, 59%
-ci         ac8b37d with FFT edits placement -349.6    -34,876      n/a    n/a      n/a 18,424 um^2, 58%
-fftt       d905c53                placement -360.0    -24,654      n/a    n/a      n/a 19,311 um^2, 59%
-route1     3288b79                global    -308.5    -238,141     n/a    0        n/a 20,361 um^2, 64%
+========== ====================== ========= ========= ============ ====== ======== ====== ======================
+run        RTL                    stage     WNS (ps)  TNS (ps)     hold   overflow DRC    area
+========== ====================== ========= ========= ============ ====== ======== ====== ======================
+lvt        876c21f                placement -762.1    -566,169     n/a    n/a      n/a    19,374 um^2, 59%
+ci         ac8b37d with FFT edits placement -349.6    -34,876      n/a    n/a      n/a    18,424 um^2, 58%
+fftt       d905c53                placement -360.0    -24,654      n/a    n/a      n/a    19,311 um^2, 59%
+route1     3288b79                global    -308.5    -238,141     n/a    0        n/a    20,361 um^2, 64%
                                   route
-final      1a6e4e2                placement -16.4     -66.7        n/a    n/a      n/a 18,337 um^2, 58%
-cts3       1a6e4e2                clock     +0.6      0            +12.9  n/a      n/a 19,705 um^2, 62%
+final      1a6e4e2                placement -16.4     -66.7        n/a    n/a      n/a    18,337 um^2, 58%
+cts3       1a6e4e2                clock     +0.6      0            +12.9  n/a      n/a    19,705 um^2, 62%
                                   tree
-========== ====================== ========= ========= ============ ====== ======== === =====================
+cts4       1a6e4e2                clock     +0.22     0            +15.0  n/a      n/a    19,162 um^2, 61%
+                                  tree
+r2         1a6e4e2                global    -0.86     -0.97        n/a    0        n/a    19,831 um^2, 63%
+                                  route
+base       66c196a                placement -19.7     -852.2       n/a    n/a      n/a    18,345 um^2, 58%
+base       66c196a                clock     +0.39     0            +15.0  n/a      n/a    19,159 um^2, 60%
+                                  tree
+base       66c196a                global    -0.21     -0.21        +7.5   0        n/a    19,246 um^2, 61%
+                                  route
+base       66c196a                detailed  n/a       n/a          n/a    n/a      4,668  stopped after 3 of 64
+                                  route                                                   iterations
+========== ====================== ========= ========= ============ ====== ======== ====== ======================
 
-Hold is not judged before the clock tree. Run ``route1`` stopped after global
-routing, so no run has a DRC count yet, and its hold was repaired by the flow
-but not reported at sign-off corners.
+Hold is not judged before the clock tree. After the tree, WNS and hold are
+the flow's own figures at placement or global-route parasitics, after its
+repair, with hold at FF; the DRC column is the router's violation count.
 
 Records:
 
@@ -37,3 +48,7 @@ Records:
   ones that no port shows.
 * 2026-12-25-clock-tree-trial.rst: runs ``cts1`` to ``cts3`` on the placement
   of run ``final``, SRAM clocks on the register tree.
+* 2026-12-25-scan-by-leaf.rst: run ``cts4``, the scan chains stitched again by
+  clock leaf after the tree.
+* 2026-12-25-first-route.rst: runs ``r2``, ``base`` and ``drt3``, the frozen
+  RTL through global and detailed routing.

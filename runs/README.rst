@@ -28,6 +28,9 @@ base       66c196a                global    -0.21     -0.21        +7.5   0     
                                   route
 base       66c196a                detailed  n/a       n/a          n/a    n/a      4,668  stopped after 3 of 64
                                   route                                                   iterations
+drt3       66c196a                detailed  +11.5     0            +8.1   n/a      978    19,246 um^2 before
+                                  route,                                                  fill; signoff: 718
+                                  signoff                                                 checker violations
 ========== ====================== ========= ========= ============ ====== ======== ====== ======================
 
 Hold is not judged before the clock tree. After the tree, WNS and hold are

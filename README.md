@@ -8,56 +8,89 @@ transformed by a streaming real FFT, read back as mirror pairs, accumulated
 over 16 to 128 frames, and fitted by a regression unit that posts the three
 estimates on the coefficient port and as status packets.
 
-![placed layout](doc/layout.png)
+![layout](doc/layout.png)
 
-The picture is the placed design of run `final` (macros in grey; FFT orange,
-regression purple, accumulator red, packets brown, capture blue, spectrum
-buffer green), drawn by `scripts/layout_picture.py`.
+The picture is the routed database of run `drt3` (macros in dark grey; FFT
+orange, regression purple, accumulator red, packets brown, capture blue,
+spectrum buffer green, clock and repair buffers light grey), drawn by
+`scripts/layout_picture.py`.
 
-**Status: not signed off.** The design has been placed but not routed, so no
-full sign-off run exists. The figures below come from the runs and commits
-named in each row. The run records are in runs/.
+**Status: not signed off.** Detailed routing of the full design has not
+converged yet. A layout routed with four router iterations (run `drt3`, 978
+router violations left) was finished to GDS and given the full sign-off run,
+which fails (see below and signoff/pending). The RTL is frozen at 66c196a with a
+core of 218.052 x 145.260 um and a die of 222.372 x 149.580 um (33,262 um^2).
+The figures below come from the runs and commits named in each row. The run
+records are in runs/.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -16.4 ps, TNS -66.7 ps, 5 endpoints in the FFT split (before timing repair, ideal clocks) | `final`, RTL of 1a6e4e2 |
-| sustained rate | one frame per 512/width cycles | 256 cycles a frame at width 2 (`FIGURE frame_cycles 256`) | bench `test=workload`, 2398d48 |
-| bit-exact with the model | every case | 11 of 11 bench runs pass | signoff `bench` in CI rehearsal, 2398d48 |
-| mutants | 26 of 30, 14 of 20 | bars met, 5 survivors, none observable at the ports (runs/2026-12-25-mutants.rst) | signoff `mutants` in CI rehearsal, 2398d48 |
-| coverage | 90% of lines and branches | 99.0% of lines, 98.1% of branches | signoff `coverage`, 452a90e |
-| cells | about 53,000 (limit 106,000) | 95,723 synthesized | `final` |
-| outline | 3:2 at 56% starting utilization | core 218.0 x 145.3 um, 56.0% at start, 58% placed | `final` |
-| SLVT share | at most 28% | 0.0% at placement | `final`, `make slvt` |
-| control fanout | at most 48 sinks | one flop at 73 (synthesized and placed) | `final`, `make fanout` |
-| scan | 16 chains, every flop | 16 chains of 826 or 827 flops (clk) and 384 (fab_clk) flush in the shift simulation | `final`, `make scan-sim` |
-| no control output unknown after reset | four-state run | passes | `make xcheck`, RTL of 1a6e4e2 |
-| hold at SS and FF, 8 ps | met | +12.9 ps worst after the trial tree and repair, setup WNS +0.6 ps, placement parasitics only, 13,794 hold buffers | `cts3` on the placement of `final` |
-| static IR drop | under 3% per rail | not run | |
-| stage window | 70% to 100% of the period | not run after routing; the twiddle stages sit at 59 to 73% after placement | `fftt` |
+| core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -19.7 ps, TNS -852.2 ps (ideal clocks, before repair) | `base`, RTL 66c196a |
+| core clock after the tree and repair | met at SS | setup WNS +0.39 ps, hold +15.0 ps at FF, placement parasitics | `base` |
+| core clock at global route | met at SS | setup WNS -0.21 ps, hold +7.5 ps at FF, global-route parasitics, no overflow | `base` |
+| routed timing | met in every mode at SS, TT and FF | signoff `slack` passes all 36 items on the extracted layout (setup, hold, recovery, removal, gating, pulse width); the flow's own final report gives worst setup slack +11.5 ps at SS | `drt3`, RTL 66c196a, routed with 978 violations left |
+| routing and sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing (718 violations), lvs (48 shorts), drc (66 markers), rtl (276 registers differ, not analysed), clocks, electrical and ir fail; power 77.3 mW on the workload | `drt3`, `signoff run` at e1f6010 |
+| sustained rate | one frame per 512/width cycles | 256 cycles a frame at width 2 (`FIGURE frame_cycles 256`) | bench `test=workload`, CI rehearsal of cff964b |
+| bit-exact with the model | every case | 11 of 11 bench runs pass, 15 cases | signoff `bench`, a1ec1f1 |
+| mutants | 26 of 30, 14 of 20 | bars met, 5 survivors (6, 13, 17, 95, 100), each argued to change no port (runs/2026-12-25-mutants.rst); survivor 109 of the previous draw is now caught by case `power_r2` | signoff `mutants` in the `drt3` run, e1f6010 |
+| coverage | 90% of lines and branches | 98.97% of lines, 98.16% of branches | signoff `coverage`, RTL 66c196a |
+| gate-level simulation | every run, random and all-ones starts | 22 of 22 on the synthesized and final netlists | signoff `gatesim` on `drt3` |
+| equivalence, crossings, structure | pass | pass on the final netlist (equivalence with `scan_en` held low) | signoff on `drt3` |
+| cells | about 53,000 (limit 106,000) | 95,700 synthesized | `base` |
+| outline | 3:2 at 56% starting utilization | core 218.052 x 145.260 um, 56.0% at start; 58% placed, 61% after the tree and repair | `base` |
+| SLVT share | at most 28% | 0.0% at placement (no repair yet) | `final`, `make slvt` |
+| control fanout | at most 48 sinks | none of 12,790 flops over 48 on the routed database (the split's table copies at 46 when placed) | `drt3`, `make fanout` |
+| scan | 16 chains, every flop | 15 chains on `clk` (one of 828 flops, fourteen of 827) and one of 384 on `fab_clk`, stitched again by clock leaf after the tree; the shift simulation flushes all 16 on the final netlist | `drt3`, `make scan-sim` |
+| hold buffers | few | 2,721 after the tree (11,034 in the trial tree before the restitch by leaf) | `base`, `cts3` |
+| no control output unknown after reset | four-state run | passes | `make xcheck`, RTL 1a6e4e2 |
+| clock tree | slew within limits, skew | clk 461.8 to 529.9 ps at SS, skew 68 ps; worst slew 125 ps at the split's gate output against the project's own 75 ps, SRAM clock pins up to 92 ps (the ECO stage is meant to bring them to 52 ps) | `base` 4_cts, `make clock-report`, placement parasitics |
+| stage window | 70% to 100% of the period | 102 of 162 stages outside; Booth digit ranks 28 to 48%, twiddle carry-save 30 to 37% | `base` 4_cts, `make stage-report`, placement parasitics |
+| static IR drop | under 3% per rail | 4.31% on VDD, 4.09% on VSS (workload power, 1.5 mW a SRAM, bumps as sources) | signoff `ir` on `drt3` |
 
 ## Closed and open
 
-Closed: the specification with its bank mapping and reset lengths, the
-interface specification, the design review table, the bit-exact model and its
-cases, the RTL of every unit at full size, the self-checking bench, the
-constraints of both modes, the flow through placement on the designed
-floorplan and power grid, scan replacement and stitching, placed timing within
-5% of the period, and CI.
+Closed: the specification with its bank mapping, reset lengths, clock-tree
+plan and frozen outline; the interface specification; the design review table;
+the bit-exact model and its cases; the RTL of every unit at full size, frozen
+at 66c196a; the self-checking bench; the constraints of both modes; the flow
+through global routing on the designed floorplan and power grid; scan
+replacement, stitching by place and again by clock leaf after the tree; the
+clock trees with the SRAM clock pins on the register tree; placed timing within
+5% of the period; the own checks (four-state reset run, scan shift
+simulation, control fanout, SLVT share, stage report, clock report, floorplan
+check), each seen to fail on a bad input; `make signoff`; coverage in CI; and
+CI.
 
 Open (also in signoff/pending):
 
+- Detailed routing. The committed router settings (64 iterations) left
+  32,640, 5,658 and 4,668 violations after the first three iterations at
+  about half an hour each and 35 GB, and the run was stopped (run `base`). A
+  second run limited to four iterations at 14 threads (run `drt3`) left 978,
+  and the sign-off checker then found 718, of which 643 lie over the pair
+  LIFO (64 entries, each with its own clock gate). The LIFO must be spread
+  before routing again (runs/2026-12-25-first-route.rst).
+- The full sign-off run on `drt3` fails on routing, lvs (48 shorts from the
+  same violations), electrical (`scan_en` slew at the LIFO's clock gates, no
+  buffers on the `scan_out` ports), clocks (52 register clock pins over 60 ps
+  at TT, two port registers 57 ps from the mean) and ir (4.31% and 4.09%).
+  drc has 66 markers over the same LIFO window, and rtl reports 276 registers
+  whose next state differs from the RTL (`u_regress.moment[1]` first), not
+  yet analysed, while equiv and gatesim pass on the same netlist.
+- The ECO stage that gives each SRAM its own clock leaf buffer has run only up
+  to incremental global routing.
+- The stage window: 102 of 162 FFT and cross-product stages lie outside 70 to
+  100% of the period (Booth digit ranks and twiddle carry-save ranks lowest).
+  The RTL is frozen, so this stays as a listed miss.
 - The width decision: the plan's rule picks `FFT_WIDTH = 1`, which is not
   built (runs/2026-12-25-sizing.rst). The design is 1.8 times the planned
   cell count at width 2.
-- One control flop over 48 sinks, and the twiddle stages under 70% of the
-  period.
-- Routing, GDS, the full sign-off run, gate-level simulation, IR drop and the
-  routed stage report. A trial clock tree on the final placement met setup and
-  hold with placement parasitics, but needed 13,794 hold buffers, mostly on
-  scan links that cross clock leaves; re-stitching the chains by leaf is the
-  next step (runs/2026-12-25-clock-tree-trial.rst).
+- Clock slew: the split's clock gate (ICGx1) drives its subtree root at
+  125 ps at SS and leaf inputs reach 106 ps, over the project's own 75 ps; the
+  SRAM clock pins reach 92 ps at SS until the ECO stage gives them leaf
+  buffers of their own.
 - No bench case puts independent signals in both bins of a pair (a model
   test does), and the rule to hold results when the fitted pairs carry only a
   small share of the power is not in the design (doc/design_review.rst).
@@ -66,16 +99,26 @@ Open (also in signoff/pending):
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout and Python 3 with numpy and pytest.
+Icarus Verilog, KLayout and Python 3 with numpy and pytest. Only a `signoff`
+verdict of SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | model tests, then `signoff run signoff/tical.toml --only lock,design,bench,mutants` |
+| `make test` | model tests, then `signoff run signoff/tical.toml --only lock,design,bench,coverage,mutants` |
 | `make ci-flow` | synthesis, floorplan and global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply, then the floorplan check |
 | `make early` | `signoff run --early` on the placed database |
-| `make place` | the flow through detailed placement |
-| `make xcheck fanout slvt scan-sim` | the own checks (four-state reset run, control fanout, SLVT share, scan shift) |
+| `make place`, `make cts`, `make route` | the flow through detailed placement, the clock tree, or detailed routing |
+| `make finish` | the ECO stage on the routed database, then fill, the final report and the GDS |
+| `make signoff` | the flow from a clean checkout to GDS, then `signoff run signoff/tical.toml` and every own check; it fails if any of them fails |
+| `make xcheck scan-sim fanout slvt stage-report clock-report` | the own checks (four-state reset run, scan shift, control fanout, SLVT share, stage budget, clock tree) |
 | `bash .ci/run` | what CI runs |
+
+`make signoff` has not been run end to end, because detailed routing does not
+converge yet. The sign-off command alone took 26 minutes at `-j 6` on run
+`drt3` and gave SIGNOFF FAIL (commit e1f6010). Its stages before detailed routing took about 45 minutes at 8
+threads in run `base` (synthesis 4, floorplan 1, placement 14, clock tree 5,
+global routing 21), and detailed routing took over 100 minutes for its first
+three iterations.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

@@ -30,7 +30,7 @@ records are in runs/.
 | core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -19.7 ps, TNS -852.2 ps (ideal clocks, before repair) | `base`, RTL 66c196a |
 | core clock after the tree and repair | met at SS | setup WNS +0.39 ps, hold +15.0 ps at FF, placement parasitics | `base` |
 | core clock at global route | met at SS | setup WNS -0.21 ps, hold +7.5 ps at FF, global-route parasitics, no overflow | `base` |
-| routed timing | met in every mode at SS, TT and FF | signoff `slack` passes all 36 items on the extracted layout (setup, hold, recovery, removal, gating, pulse width); the flow's own final report gives worst setup slack +11.5 ps at SS | `drt3`, RTL 66c196a, routed with 978 violations left |
+| routed timing | met in every mode at SS, TT and FF | signoff `slack` passes all 36 items on the extracted layout. Setup slack in func: +11.5 ps SS, +264 ps TT, +324 ps FF; in shift: +390, +518, +588 ps. Hold in both modes: +29.7 ps SS, +20.3 ps TT, +8.1 ps FF | `drt3`, RTL 66c196a, routed with 978 violations left |
 | routing and sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing (718 violations), lvs (48 shorts), drc (66 markers), rtl (276 registers differ, not analysed), clocks, electrical and ir fail; power 77.3 mW on the workload | `drt3`, `signoff run` at e1f6010 |
 | sustained rate | one frame per 512/width cycles | 256 cycles a frame at width 2 (`FIGURE frame_cycles 256`) | bench `test=workload`, CI rehearsal of cff964b |
 | bit-exact with the model | every case | 11 of 11 bench runs pass, 15 cases | signoff `bench`, a1ec1f1 |
@@ -40,7 +40,7 @@ records are in runs/.
 | equivalence, crossings, structure | pass | pass on the final netlist (equivalence with `scan_en` held low) | signoff on `drt3` |
 | cells | about 53,000 (limit 106,000) | 95,700 synthesized | `base` |
 | outline | 3:2 at 56% starting utilization | core 218.052 x 145.260 um, 56.0% at start; 58% placed, 61% after the tree and repair | `base` |
-| SLVT share | at most 28% | 0.0% at placement (no repair yet) | `final`, `make slvt` |
+| SLVT share | at most 28% | 0.3% of standard cells on the routed database | `drt3`, `make slvt` |
 | control fanout | at most 48 sinks | none of 12,790 flops over 48 on the routed database (the split's table copies at 46 when placed) | `drt3`, `make fanout` |
 | scan | 16 chains, every flop | 15 chains on `clk` (one of 828 flops, fourteen of 827) and one of 384 on `fab_clk`, stitched again by clock leaf after the tree; the shift simulation flushes all 16 on the final netlist | `drt3`, `make scan-sim` |
 | hold buffers | few | 2,721 after the tree (11,034 in the trial tree before the restitch by leaf) | `base`, `cts3` |

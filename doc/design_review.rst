@@ -72,7 +72,8 @@ Findings on the plan
        frozen RTL (run ``base``, 12,790 flops, none over 48) after each half
        of the split's table got its own position copy, and signoff ``equiv``
        proves the clock-tree netlist of ``base`` equal to its synthesized
-       netlist with the clones. The report on a routed database is not run.
+       netlist with the clones. On the routed database of run ``drt3`` the
+       report passes again, and signoff ``equiv`` passes on its final netlist.
    * - A core reset between the fabric's request sampling and its capture
        clears the held results under the capture.
      - serious

@@ -54,19 +54,25 @@ def square_frame(bin_count):
     return [2047 if v >= 0 else -2048 for v in phase]
 
 
+def window_moments(frame, scale):
+    """Moments of a window of 128 copies of one frame, with the 27-bit sums
+    saturated as the accumulator does."""
+    limit = (1 << 26) - 1
+    _, products, _ = model.process_frame(frame, scale)
+    sums = [None] + [tuple(max(-limit - 1, min(limit, 128 * v)) for v in p) for p in products[1:]]
+    return model.moments(sums, model.RESET_KMIN, model.RESET_KMAX)
+
+
 def power_climb(seed, scale, target):
     """A high-passed noise frame, changed a few samples at a time while T4 grows.
 
     Every frame of the case is this one, so the 27-bit sums of 128 frames are
     128 times its products.
     """
-    limit = (1 << 26) - 1
     generator = np.random.default_rng(seed)
 
     def t4(frame):
-        _, products, _ = model.process_frame([int(v) for v in frame], scale)
-        sums = [None] + [tuple(max(-limit - 1, min(limit, 128 * v)) for v in p) for p in products[1:]]
-        return model.moments(sums, model.RESET_KMIN, model.RESET_KMAX).T4
+        return window_moments([int(v) for v in frame], scale).T4
 
     noise = generator.standard_normal(516)
     frame = np.clip(np.rint((noise[2:514] - 2 * noise[1:513] + noise[0:512]) * 350), -2048, 2047).astype(int)
@@ -107,13 +113,6 @@ def mirror_frame(amplitude, leak):
         sample = round(value * 512 / coefficient) if coefficient else 0
         frame.append(max(-2048, min(2047, sample)))
     return frame
-
-
-def window_r2(frame, scale):
-    """R2 of a window of 128 copies of one frame."""
-    _, products, _ = model.process_frame(frame, scale)
-    sums = [None] + [tuple(128 * v for v in p) for p in products[1:]]
-    return model.moments(sums, model.RESET_KMIN, model.RESET_KMAX).R2
 
 
 def build_cases():
@@ -183,7 +182,7 @@ def build_cases():
     # Channel A alone would give each pair's bins as conjugates of equal power.
     # The 1% inverted copy on channel B makes the upper bin the stronger.
     mirror = mirror_frame(32000, 0.01)
-    assert window_r2(mirror, 0x000) >= 1 << 32
+    assert window_moments(mirror, 0x000).R2 >= 1 << 32
     cases.append(Case("power_r2", [mirror] * 128, signals.IDEAL, "corner spectrum from a centred pulse",
                       window=128, scale=0x000, spacing=288, expected_flags=model.FLAG_SATURATED))
 

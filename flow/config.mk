@@ -76,5 +76,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TICAL_ROOT)/flow/post_cts.tcl
 
+# GLOBAL ROUTE
+# Splits the loads of nets that repair_design leaves over the slew limit.
+export POST_GLOBAL_ROUTE_TCL = $(TICAL_ROOT)/flow/post_grt.tcl
+
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(TICAL_ROOT)/flow/final_report.tcl

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::tical_flow_dir [file dirname [file normalize [info script]]]
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
@@ -24,13 +25,6 @@ proc eco_violations {} {
   return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
 }
 
-if {![eco_violations]} {
-  puts "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-  return
-}
-
 # NETS BEFORE THE REPAIR
 # A net whose pins change or move is routed again, and no other.
 proc net_pins {block} {
@@ -53,12 +47,34 @@ foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# REPAIR
+# REGISTERS ON TRUNK NETS
+# The clock-tree stage gives such registers a leaf buffer of their own
+# (flow/clock_sinks.tcl); a database built before that rule gets them here.
+# The buffers are placed by the legalizer, which needs a detailed_placement
+# in the session, so fillers come out first.
+set repair [eco_violations]
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+source [file join $::tical_flow_dir clock_sinks.tcl]
+detailed_placement
+set moved [tical_sinks_to_leaves]
+if {!$repair && $moved == 0} {
+  puts "eco: nothing to repair"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  return
+}
+
+# REPAIR
+# Only when the extracted view shows a violation: the nets that the step
+# above changed have no extracted parasitics until the view after.
+if {$repair} {
+  repair_design
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin 5
+}
 
 # LEGALIZE
 # Only new and resized cells move. Every other cell is locked around the placer.

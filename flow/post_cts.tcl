@@ -142,6 +142,11 @@ foreach inst [$block getInsts] {
 puts "Sized $resized clock buffers under small gate groups"
 estimate_parasitics -placement
 
+# REGISTERS ON TRUNK NETS
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_sinks.tcl]
+tical_sinks_to_leaves
+estimate_parasitics -placement
+
 # SCAN ORDER
 # The chains are stitched again now that the clock leaves exist, with the
 # flops of each leaf kept together.

@@ -160,10 +160,15 @@ Cases from the second review
        frequency as the row multiplier.
      - model test ``test_both_bins_loaded_reads_the_true_gain`` (white noise
        with a 10% gain mismatch reads the band level within 20%, and fails
-       with the stronger-power weighting). Open in part: no bench case puts
-       independent signals into both bins of one pair, since the multitone
-       generator keeps every tone 4 bins from another tone's mirror, and on
-       noise over 128 frames a0 and a2 alone scatter by about 0.1.
+       with the stronger-power weighting). Bench run ``tones``, case
+       ``pair_loaded``, bit for bit: tones at bins 60.4 and 195.7 (0.1 bin
+       from the first one's mirror) with gain, skew and bandwidth mismatch
+       load both bins of pairs 59 to 61, and the upper bin is the stronger in
+       pairs 59 and 60 and the lower in pair 61. Open in part: the product of
+       the two tones does not average out over a window, so the case reads a
+       gain of 0.056 and 0.083 and a skew of -6,199 and 6,916 fs against
+       0.01 and 200 fs (a floating-point fit of the same samples agrees), and
+       on noise over 128 frames a0 and a2 alone scatter by about 0.1.
    * - The window spreads a tone at a quarter of the sample rate into both bins
        of pair 127, and the converter offsets into pair 1, so a constant false
        product is fitted.

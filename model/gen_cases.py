@@ -133,6 +133,14 @@ def build_cases():
     cases.append(Case("tones_mixed", signals.frames(mixed, mixed_converter, 32),
                       mixed_converter, "tones 40.3, 200.7"))
 
+    # TONES ON BOTH BINS OF A PAIR
+    # Bin 195.7 is 0.1 bin from the mirror of 60.4, so pairs 59 to 61 carry
+    # both tones. After the channel poles the upper bin is the stronger in
+    # pair 60 and the weaker in pair 61, so both frequency choices carry power.
+    loaded = [Tone(60.4, 0.35, 0.9), Tone(195.7, 0.45, 2.6)]
+    cases.append(Case("pair_loaded", signals.frames(loaded, mixed_converter, 32),
+                      mixed_converter, "tones 60.4, 195.7"))
+
     # SINGULAR FIT AFTER A FULL ONE
     centred_converter = Converter(0.02, 0.0, BANDWIDTH_A, BANDWIDTH_B)
     centred = signals.frames([Tone(40.3, 0.4, 0.3), Tone(90.6, 0.4, 2.0)], centred_converter, 16)

@@ -1533,6 +1533,7 @@ module tical_tb;
         run_case("tone_skew", 1'b1, 1'b0, 1'b0);
         run_case("tone_clean", 1'b1, 1'b0, 1'b0);
         run_case("tones_mixed", 1'b1, 1'b0, 1'b0);
+        run_case("pair_loaded", 1'b1, 1'b0, 1'b0);
       end
       "singular": begin
         run_case("tone_centred", 1'b1, 1'b0, 1'b0);

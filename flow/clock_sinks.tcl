@@ -59,6 +59,7 @@ proc tical_sinks_to_leaves {} {
       -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clkbuf_sink_$index -net_name clknet_sink_$index
+    [$iterm getNet] setSigType CLOCK
     puts "tical: [$inst getName] on trunk net [$net getName] gets a leaf buffer of its own"
     incr index
   }

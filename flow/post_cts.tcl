@@ -142,9 +142,11 @@ foreach inst [$block getInsts] {
 puts "Sized $resized clock buffers under small gate groups"
 estimate_parasitics -placement
 
-# REGISTERS ON TRUNK NETS
+# TRUNK NETS AND REGISTERS ON THEM
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_sinks.tcl]
 tical_sinks_to_leaves
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_trunks.tcl]
+tical_split_trunks
 estimate_parasitics -placement
 
 # SCAN ORDER

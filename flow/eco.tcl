@@ -26,7 +26,7 @@ proc eco_violations {} {
 }
 
 # NETS BEFORE THE REPAIR
-# A net whose pins change or move is routed again, and no other.
+# Nets whose pins change or move are counted for the log.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -53,12 +53,29 @@ foreach inst [$block getInsts] {
 # The buffers are placed by the legalizer, which needs a detailed_placement
 # in the session, so fillers come out first.
 set repair [eco_violations]
+
+# NETS WITH ROUTER VIOLATIONS
+# Nets that the router's last report names are routed again from their guides.
+set drc_nets {}
+set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach token [regexp -all -inline {net:\S+} [read $handle]] {
+  lappend drc_nets [string range $token 4 end]
+}
+close $handle
+set drc_nets [lsort -unique $drc_nets]
+foreach name $drc_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco: net $name of the router's report is not in the database"
+  }
+}
+puts "eco: [llength $drc_nets] nets with router violations: $drc_nets"
+
 remove_fillers
 global_route -start_incremental
 source [file join $::tical_flow_dir clock_sinks.tcl]
 detailed_placement
 set moved [tical_sinks_to_leaves]
-if {!$repair && $moved == 0} {
+if {!$repair && $moved == 0 && [llength $drc_nets] == 0} {
   puts "eco: nothing to repair"
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
@@ -68,13 +85,15 @@ if {!$repair && $moved == 0} {
 }
 
 # REPAIR
-# Only when the extracted view shows a violation: the nets that the step
-# above changed have no extracted parasitics until the view after.
+# Slew and setup are repaired only when the extracted view shows a violation,
+# since the nets that the step above changed have no extracted parasitics
+# until the view after. Hold is always repaired to 10 ps, because routing
+# every net again moved the worst hold slack of run v3b from +5.6 to -0.8 ps.
 if {$repair} {
   repair_design
   repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin 5
 }
+repair_timing -hold -hold_margin 10
 
 # LEGALIZE
 # Only new and resized cells move. Every other cell is locked around the placer.
@@ -93,20 +112,25 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ROUTE THE CHANGED NETS
+# ROUTE AGAIN
+# Routing only the changed nets on the routed database broke down on this
+# block: in the ECO of run v3b the router's first iteration reported 1.6
+# million violations on nets it had not touched, and was stopped. Every
+# signal wire is therefore removed, and the router works from the guides,
+# which the incremental global route keeps for unchanged nets.
 set after [net_pins $block]
 set changed 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+}
+puts "eco: $changed nets changed, [llength $drc_nets] with router violations; every signal net is routed again"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed
 }
-puts "eco: $changed nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter 64 -verbose 1

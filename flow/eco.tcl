@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 
 # EXTRACTED VIEW
 # The routed layout is judged on its own parasitics, one SPEF a corner.
+# extract_parasitics drops the router's patches from the database, so the
+# database is never written after an extraction: run v3b's first ECO result
+# lost 17 M2 patches that way, and sign-off's GDS trace missed them. The
+# nothing-to-repair path copies its input instead.
 define_process_corner -ext_model_index 0 X
 proc read_extraction {stem} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -77,9 +81,7 @@ detailed_placement
 set moved [tical_sinks_to_leaves]
 if {!$repair && $moved == 0 && [llength $drc_nets] == 0} {
   puts "eco: nothing to repair"
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   return
 }
@@ -137,10 +139,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
 # EXTRACTED VIEW AFTER
 read_extraction 5_4_eco_after
 eco_violations
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -79,6 +79,43 @@ global_route -start_incremental
 source [file join $::tical_flow_dir clock_sinks.tcl]
 detailed_placement
 set moved [tical_sinks_to_leaves]
+
+# INPUT PORT BUFFERS
+# An input port that reaches anything but a buffer gets a BUFx2 at its loads'
+# centre. The scan restitch of older databases left scan_in[15] straight on a
+# flop (run v3b); flow/scan_stitch.tcl now buffers every chain head itself.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set bare 0
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + double($x) / $dbu}]
+    set sy [expr {$sy + double($y) / $dbu}]
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set count [llength $loads]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
+      -buffer_name port_buffer -net_name port_buffer_net
+    puts "eco: input port [$bterm getName] buffered ahead of $count loads"
+    incr moved
+  }
+}
+
 if {!$repair && $moved == 0 && [llength $drc_nets] == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb

@@ -310,6 +310,19 @@ namespace eval tical_scan {
         set previous [odb::dbNet_create $block "scan_in_$index"]
         $scan_in connect $previous
       }
+      if {$order eq "leaf"} {
+        # The input buffer of placement drives the old head and is pruned
+        # with it, so the port gets a new one beside the chain's first flop.
+        # Without it, the one chain that got no hold buffer (fab_clk) ran
+        # from scan_in[15] straight into a flop in run v3b.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+        set head_net [odb::dbNet_create $block "scan_in_port_$index"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $head_net
+        $buffer setLocation {*}[center [lindex $flops 0]]
+        $buffer setPlacementStatus PLACED
+        set previous $head_net
+      }
       foreach inst $flops {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
@@ -364,6 +377,12 @@ namespace eval tical_scan {
     foreach entry $chain_list {
       lassign $entry domain flops
       set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+      foreach iterm [$net getITerms] {
+        # through the input buffer of the restitch
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] eq "scan_in_buffer_$index"} {
+          set net [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
       set traced {}
       set inversions 0
       while {1} {

@@ -389,11 +389,18 @@ sharp edge. Under a gate of 32 flops or fewer (the 64 LIFO words) the builder's
 BUFx24 are sized down after the tree, leaves to BUFx4 and the rest to BUFx6f,
 because five BUFx24 under each word filled the LIFO rows. The SRAM clock pins
 are taken off their nets before the tree is built, so that no separate macro
-tree arrives ahead of the flops. Right after the tree each SRAM gets a leaf buffer of its own beside its clock
-pins, fed from the net that feeds the nearest leaf of its register tree, and
-the scan chains are stitched again with the flops of each leaf kept together,
-so that most scan links need no hold buffer for the skew between leaves. The
-SDC is then read again with the built tree before timing and hold repair.
+tree arrives ahead of the flops. Right after the tree each SRAM gets a leaf
+buffer of its own beside its clock pins, fed from the net that feeds the
+nearest leaf of its register tree. A register that the builder hangs straight
+on a trunk net also gets a leaf buffer of its own (BUFx4), so that it passes
+as many stages as its neighbours. Every trunk net that then drives more than
+six clock buffers, gates or dummy loads gets one more level of buffers of its
+driver's size, each for at most six of its loads, because the builder ends
+some trunks with a BUFx24 driving up to 21 leaf buffers over 60 um. The scan
+chains are then stitched again with the flops of each leaf kept together, so
+that most scan links need no hold buffer for the skew between leaves, and
+each chain gets a BUFx2 at its ``scan_in`` and ``scan_out`` port. The SDC is
+then read again with the built tree before timing and hold repair.
 
 Resets
 ------

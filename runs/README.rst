@@ -47,6 +47,20 @@ v3b        66c196a, widened       global    +4.8      0            n/a    n/a   
 v3b        same                   placement 0         0            n/a    n/a      n/a    18,425 um^2, 58%
 v3b        same                   global    +0.57     0            +14.9  0        n/a    19,155 um^2, 60%
                                   route
+v3b        same                   detailed  n/a       n/a          n/a    n/a      1      51 min, 32.7 GB at 8
+                                  route                                                   threads
+v3b        same                   ECO,      +19.0     0            -1.05  n/a      1      third ECO pass; one
+                                  signoff                                                 hold endpoint at FF
+v4         same                   clock     n/a       n/a          +14.9  n/a      n/a    trunk registers on
+                                  tree,                                                   own leaves; global
+                                  global                                                  route -0.35 ps
+                                  route
+v8         same                   clock     +0.81     n/a          +15.0  n/a      n/a    trunk level added;
+                                  tree                                                    4 clock pins > 75 ps
+v8         same                   global    -2.6      n/a          +15.0  0        n/a    detailed route stopped
+                                  route                                                   in its first iteration
+v11        66c196a, window_sum    global    -0.10     n/a          +7.6   0        n/a    the whole flow of
+           mapped too             route                                                   65ada72
 ========== ====================== ========= ========= ============ ====== ======== ====== ======================
 
 Hold is not judged before the clock tree. After the tree, WNS and hold are
@@ -73,3 +87,5 @@ Records:
   RTL through global and detailed routing.
 * 2026-12-25-lifo-and-grid.rst: runs ``ctstest``, ``v2``, ``v3`` and ``v3b``,
   the LIFO clock subtrees, the grid and the register names.
+* 2026-12-26-first-clean-route.rst: run ``v3b`` through detailed routing,
+  the ECO stage and sign-off, and the clock-tree trials ``v4`` to ``v9``.

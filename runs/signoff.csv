@@ -1,17 +1,17 @@
 name,figure,value
 tical,bench_frame_cycles,256
 tical,bench_samples_per_cycle,2
-tical,cell_area_um2,14251.6
+tical,cell_area_um2,14166.6
 tical,core_area_um2,31674.2
 tical,die_area_um2,33262.4
 tical,excepted_endpoints,520
 tical,exceptions,14
 tical,frame_rate,512
-tical,hold_slack_ns,0.008124
+tical,hold_slack_ns,-0.001052
 tical,max_delays_ns,0.9
 tical,period_ns,0.941
-tical,power_mw,77.3007
-tical,setup_slack_ns,0.01152
-tical,synth_cells,95700
+tical,power_mw,78.2883
+tical,setup_slack_ns,0.019006
+tical,synth_cells,96370
 tical,timed_endpoints,52950
-tical,wire_length_um,485098
+tical,wire_length_um,482962

@@ -74,6 +74,11 @@ Findings on the plan
        proves the clock-tree netlist of ``base`` equal to its synthesized
        netlist with the clones. On the routed database of run ``drt3`` the
        report passes again, and signoff ``equiv`` passes on its final netlist.
+       Open again since the array mapping of da02d3e: on the final layout of
+       run ``v3b`` the report fails, with the ``scale_copy[2]`` and
+       ``rotate[4]`` copies of six butterflies at 59 sinks and the fabric
+       reset tree's ``g_copy[2]`` at 56. The synthesized netlist already has
+       them, so synthesis now shares that logic differently.
    * - A core reset between the fabric's request sampling and its capture
        clears the held results under the capture.
      - serious

@@ -188,5 +188,7 @@ Not run
 No run has the whole current flow through routing. Run ``v11`` (synthesis
 with ``window_sum`` mapped, the new tree and restitch) reached global
 routing at -0.10 ps setup and +7.6 ps hold, with no overflow, and has not
-been routed. The third pass was not signed off again with the new pending
-rows.
+been routed. With the new pending rows, ``signoff run --only
+slack,routing,rtl,lvs,electrical,clocks,ir`` on the third pass reads lvs,
+electrical, ir and clocks PASS and slack, routing and rtl OPEN. The whole
+sign-off was not run again with those rows, and drc not at all.

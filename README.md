@@ -24,7 +24,11 @@ at FF (-1.05 ps), on that one router marker and on the `rtl` register
 comparison. Every other check that failed on run `drt3` (lvs, drc, ir,
 clocks, electrical) now meets its limits and failed only because its
 pending row from `drt3` had nothing left to cover; this commit removes
-those rows. The RTL is frozen at 66c196a with a core of 218.052 x 145.260
+those rows. With the pending rows of this commit, `signoff run --only
+slack,routing,rtl,lvs,electrical,clocks,ir` on the same layout reads lvs,
+electrical, ir and clocks PASS and slack, routing and rtl OPEN (SIGNOFF
+PARTIAL); drc, which met its rules in the full run, was not run again. The
+RTL is frozen at 66c196a with a core of 218.052 x 145.260
 um and a die of 222.372 x 149.580 um (33,262 um^2). Run `v3b` was
 synthesized, placed and given its clock tree with the flow of e308690,
 globally routed with the load split of a5b3ec7 and finished with the ECO

@@ -20,8 +20,8 @@ that the router finished, with one marker left at an SRAM pin. Its ECO stage
 then gave six trunk registers their own clock leaf buffer and `scan_in[15]`
 a port buffer, repaired hold and routed every net again. The sign-off of
 that result (SIGNOFF FAIL, checkout at 65ada72) fails on one hold endpoint
-at FF (-1.05 ps), on that one router marker and on the `rtl` register
-comparison. Every other check that failed on run `drt3` (lvs, drc, ir,
+at FF (-1.05 ps), and lists that router marker and 17 registers of the
+`rtl` comparison as open. Every other check that failed on run `drt3` (lvs, drc, ir,
 clocks, electrical) now meets its limits and failed only because its
 pending row from `drt3` had nothing left to cover; this commit removes
 those rows. With the pending rows of this commit, `signoff run --only
@@ -43,7 +43,7 @@ this pass in runs/2026-12-26-first-clean-route.rst.
 | core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS 0 ps after detailed placement (ideal clocks, before repair); -19.7 ps in `base` | `v3b`, RTL 66c196a |
 | core clock after the tree and repair | met at SS | setup +0.10 ps, hold +15.0 ps at FF, placement parasitics | `v3b` |
 | core clock at global route | met at SS | setup +0.57 ps, hold +14.9 ps, no overflow, 19.3% usage, no slew violation after the load split | `v3b` |
-| detailed routing | clean | 27,612, 3,288, 2,212, 81, 4, 4 and 1 router violations after iterations 0 to 6, then 1 to the end (51 min, 32.7 GB at 8 threads); the last is an M4 spacing at pin `rdata[0]` of `u_specbuf/u_bank0` | `v3b` |
+| detailed routing | clean | 27,612, 3,288, 2,212, 81, 4, 4 and 1 router violations after iterations 0 to 6, then 1 to the end (51 min, 32.7 GB at 8 threads); the last is an M4 spacing between the SRAM `u_specbuf/u_bank0/u_ram` and its net `u_specbuf/bank_rdata[0]` | `v3b` |
 | routed timing | met in every mode at SS, TT and FF | setup +19.0 ps at SS, +270 ps at TT, +340 ps at FF in func (+463 ps at SS in shift); hold -1.05 ps at FF on one endpoint (`u_regress/work[36]` into the scan input of `u_regress/u_work_clear/g_copy[1]`, a register that the ECO stage gave its own leaf) | `v3b` third ECO pass, `signoff run` |
 | routing and sign-off | SIGNOFF PASS | SIGNOFF FAIL (see the list below) | `v3b` third ECO pass, `signoff run` |
 | static IR drop | under 3% per rail | 2.27% (15.9 mV), from the bumps of the configuration (4.31% and 4.09% on `drt3`) | `v3b` third ECO pass, `signoff run` |

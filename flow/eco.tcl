@@ -51,11 +51,6 @@ foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# REGISTERS ON TRUNK NETS
-# The clock-tree stage gives such registers a leaf buffer of their own
-# (flow/clock_sinks.tcl); a database built before that rule gets them here.
-# The buffers are placed by the legalizer, which needs a detailed_placement
-# in the session, so fillers come out first.
 set repair [eco_violations]
 
 # NETS WITH ROUTER VIOLATIONS
@@ -74,6 +69,11 @@ foreach name $drc_nets {
 }
 puts "eco: [llength $drc_nets] nets with router violations: $drc_nets"
 
+# REGISTERS ON TRUNK NETS
+# The clock-tree stage gives such registers a leaf buffer of their own
+# (flow/clock_sinks.tcl); a database built before that rule gets them here.
+# The buffers are placed by the legalizer, which needs a detailed_placement
+# in the session, so fillers come out first.
 remove_fillers
 global_route -start_incremental
 source [file join $::tical_flow_dir clock_sinks.tcl]

@@ -120,14 +120,13 @@ dict for {name pins} $after {
 }
 set changed [lsort -unique $changed]
 puts "eco: [llength $changed] nets to route again, [llength $drc_nets] of them with router violations"
-proc destroy_wire {block name} {
-  set net [$block findNet $name]
+proc destroy_wire {net} {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 foreach name $changed {
-  destroy_wire $block $name
+  destroy_wire [$block findNet $name]
 }
 global_route -end_incremental
 
@@ -150,8 +149,8 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 3} {
     puts "eco: fallback after three DRT-1231 stops: every signal net is routed again from the guides"
     foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {![$net isSpecial]} {
+        destroy_wire $net
       }
     }
     continue
@@ -169,7 +168,7 @@ for {set attempt 1} {1} {incr attempt} {
       error "eco: pin $pin of DRT-1231 is not in the database"
     }
     puts "eco: DRT-1231 at $pin, net [[$iterm getNet] getName] routed again"
-    destroy_wire $block [[$iterm getNet] getName]
+    destroy_wire [$iterm getNet]
   }
 }
 filler_placement $::env(FILL_CELLS)

@@ -1085,6 +1085,17 @@ module tical_tb;
     held_a2 = '0;
   endtask
 
+  // load, reset the core, configure and settle
+  task automatic start_case(string name, string label = "");
+    load_case(name);
+    if (label != "")
+      case_name = label;
+    core_reset(CORE_RESET_MIN);
+    after_core_reset();
+    configure_case();
+    wait_cycles(SETTLE);
+  endtask
+
   bit switch_busy = 1'b0;
 
   task automatic scale_switch();
@@ -1414,11 +1425,7 @@ module tical_tb;
     int estimates_before;
 
     // a WINDOW write in the last window of a case applies from the next one
-    load_case("tone_skew");
-    core_reset(CORE_RESET_MIN);
-    after_core_reset();
-    configure_case();
-    wait_cycles(SETTLE);
+    start_case("tone_skew");
     plan_case(case_windows, 1'b0);
     frames_sent = 0;
     fork
@@ -1443,11 +1450,7 @@ module tical_tb;
     plan_commit();
 
     // clearing ENABLE abandons the open window
-    load_case("tone_clean");
-    core_reset(CORE_RESET_MIN);
-    after_core_reset();
-    configure_case();
-    wait_cycles(SETTLE);
+    start_case("tone_clean");
     plan_clear();
     send_frames(0, 5, 1'b0);
     reg_write(ADDR_CONTROL, 32'h0);
@@ -1520,12 +1523,7 @@ module tical_tb;
   endtask
 
   task automatic run_late_enable();
-    load_case("tone_clean");
-    case_name = "late_enable";
-    core_reset(CORE_RESET_MIN);
-    after_core_reset();
-    configure_case();
-    wait_cycles(SETTLE);
+    start_case("tone_clean", "late_enable");
     plan_case(case_windows, 1'b0);
     frames_sent = 0;
 

@@ -99,6 +99,21 @@ proc extra_pins {pins} {
   return $extra
 }
 
+# Block netlist at one corner
+proc load_block {corner} {
+  source $::env(PLATFORM_TCL)
+  foreach lib $::env(${corner}_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::views/tical.v
+  link_design tical
+}
+
 set mode $::env(TICAL_CHECK)
 if {$mode eq "readback"} {
   # LIBRARIES AND VIEWS
@@ -266,17 +281,7 @@ if {$mode eq "readback"} {
   set margins {check 1.0 output 5.0}
 
   # LIBRARIES AND VIEWS
-  source $::env(PLATFORM_TCL)
-  foreach lib $::env(${corner}_LIB_FILES) {
-    read_liberty $lib
-  }
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_verilog $views/tical.v
-  link_design tical
+  load_block $corner
   source [file join [file dirname [info script]] func_constraints.tcl]
   read_spef $views/tical_$label.spef
 
@@ -625,17 +630,7 @@ if {$mode eq "readback"} {
 
   # LIBRARIES AND VIEWS
   # The netlist view with that corner's cell and SRAM Liberty and its SPEF.
-  source $::env(PLATFORM_TCL)
-  foreach lib $::env(${corner}_LIB_FILES) {
-    read_liberty $lib
-  }
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_verilog $views/tical.v
-  link_design tical
+  load_block $corner
   read_spef $views/tical_$label.spef
   set units "[sta::unit_scale_abbrev_suffix time] and [sta::unit_scale_abbrev_suffix capacitance]"
 

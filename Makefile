@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(if $(FROZEN_RTL),VERILOG_FILES="$(FROZEN_RTL)")
 
-.PHONY: synth floorplan place global-place cts grt route eco finish signoff ci-flow ci-check check-floorplan report-place early freeze clean
+.PHONY: synth floorplan place global-place cts grt route eco eco-trial finish signoff ci-flow ci-check check-floorplan report-place early freeze clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -95,6 +95,29 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_INPUTS)
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+# ECO TRIAL
+# Round 1 runs again on a copy of the run's routed input, with a router
+# report that names one net, so that the round repairs and routes even when
+# the run's own round had nothing to do. It passes when the route ends with
+# no DRT-1231 stop, no fallback and no router violation.
+ECO_TRIAL := $(WORK)_eco_trial
+ECO_TRIAL_RESULTS := $(ECO_TRIAL)/results/asap7/tical/base
+ECO_TRIAL_LOG := $(ECO_TRIAL)/logs/asap7/tical/base/5_4_eco_1.log
+ECO_TRIAL_DRC := $(ECO_TRIAL)/reports/asap7/tical/base/5_4_eco_1_drc.rpt
+
+eco-trial:
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL_RESULTS)
+	cp $(RESULTS)/5_4_eco_0.odb $(RESULTS)/5_4_eco_0.spef $(RESULTS)/5_route.sdc $(ECO_TRIAL_RESULTS)/
+	$(ECO_RUN)/eco.tcl WORK_HOME=$(ECO_TRIAL) RUN_LOG_NAME_STEM=5_4_eco_1 TICAL_ECO_IN=5_4_eco_0.odb \
+		TICAL_ECO_SPEF=5_4_eco_0.spef TICAL_ECO_DRC=$(CURDIR)/tests/cases/eco/trial_drc.rpt \
+		TICAL_ECO_OUT=5_4_eco_1.odb TICAL_ECO_JUDGE_ONLY=0
+	@grep '^eco: ' $(ECO_TRIAL_LOG)
+	@if grep -q 'DRT-1231\|^eco: fallback' $(ECO_TRIAL_LOG); then echo "ECO TRIAL FAIL: the route stopped on DRT-1231"; exit 1; fi
+	@test -s $(ECO_TRIAL_RESULTS)/5_4_eco_1.odb || { echo "ECO TRIAL FAIL: no routed database"; exit 1; }
+	@if [ -s $(ECO_TRIAL_DRC) ]; then echo "ECO TRIAL FAIL: router violations in $(ECO_TRIAL_DRC)"; exit 1; fi
+	@echo "ECO TRIAL PASS: $$(sed -n 's/^eco: \([0-9]*\) nets to route again.*/\1 nets routed again/p' $(ECO_TRIAL_LOG)), no DRT-1231 and no router violation"
 
 finish: eco
 	$(ORFS) finish

@@ -108,7 +108,10 @@ of ``v3b``) the flop named, ``u_xspec/acc_old[0][2]``, neither moved nor got
 a new neighbour within 3 um, and its SE net was not among the nets that the
 stage routed again. The stage therefore routes the named pins' nets again,
 up to two retries, and then falls back to routing every signal net from the
-guides, and its log says which it did.
+guides, and its log says which it did. The cause was found afterwards: each
+of these pins is an M2 bar that crosses an edge of the router's first-pass
+boxes, with a kept wire ending on that edge
+(runs/2026-12-26-shared-multipliers-and-eco-route.rst).
 
 What was not run
 ----------------

@@ -100,6 +100,17 @@ closing    same                   ECO,      +14.4     0            +7.3   n/a   
                                   signoff                                                 to repair; stage,
                                                                                           fanout, clock reports
                                                                                           PASS
+shared     b5310d4, regression    placement -767.7    -69,159.4    n/a    n/a      n/a    18,190 um^2 after
+           on the FFT's modules                                                           synthesis (+515)
+shared     same                   clock     -225.6    n/a          +15.0  n/a      n/a    253 endpoints left by
+                                  tree                                                    the repair; stopped in
+                                                                                          global route
+ecox       the closing run's      ECO trial +14.38    0            +9.82  n/a      0      round 1 with one net
+           routed input                                                                   named: 1 hold buffer,
+                                                                                          18 nets, 5 passes,
+                                                                                          24.5 min, 35.7 GB;
+                                                                                          round 2 nothing to
+                                                                                          repair
 ========== ====================== ========= ========= ============ ====== ======== ====== ======================
 
 Hold is not judged before the clock tree. After the tree, WNS and hold are
@@ -135,3 +146,7 @@ Records:
 * 2026-12-26-trunk-rule-and-eco-rounds.rst: run ``v11`` routed, the clock
   report on it, the cause of the low slews in the tree session, the stacked
   SRAM marker and the first ECO round.
+* 2026-12-26-shared-multipliers-and-eco-route.rst: run ``shared``, the
+  regression on the FFT's multiplier modules, the cause of the DRT-1231
+  stops, trial ``ecox`` of the incremental ECO route, and the FFT units east
+  of their column.

@@ -243,7 +243,8 @@ shift FF     ``u_fft/u_bf5/scale_copy[0]$_DFFE_PP_/CLK`` ``u_packet/reg_kmax[5]$
 ===== ====== =========================================== =========================================
 
 The pins are named as in the flat netlist ``tical.v``. We have read the views
-in OpenROAD only.
+in OpenROAD only, and tried them in a top-level session only with the SS
+model.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -271,6 +272,31 @@ block's own wire to the port, up to 30 fF. The timing models leave out:
   ``pg_pin`` groups, and there is no power or leakage data.
 * Corners. There is no TT model, and the SRAMs have a typical view only,
   which is read at both corners.
+
+Top-level trial
+~~~~~~~~~~~~~~~
+
+``make views-top`` places four instances in a 2x2 array (die 526.284 x
+380.700 um, channels of 19.98 um) and times them from ``tical.lef`` and
+``tical_SS.lib`` alone, in one OpenROAD session with ideal top clocks and the
+block's functional port budgets at the top ports. On the released views all
+373 port bits are signal pins of the abstract, all 1,492 connections reach
+their nets, and every model pin with an arc is timed (241 setup, 239 hold
+and 124 clock-to-output pins an instance). The worst setup slack is 268.8 ps
+(``coef_bw[12]``, an output) and the worst hold slack 53.6 ps
+(``scan_in[15]``, an input).
+
+With an ideal clock, OpenSTA takes the model's least clock-tree delay off a
+setup check and its greatest off a hold check, although each check arc
+already holds the insertion of its own register. Taking the whole spread
+(279.6 to 407.7 ps on ``clk``) off every such check gives a bound of 171.3 ps
+for setup and -15.7 ps for hold (``scan_in[4]``). A top that times the block
+from the models with ideal clocks must therefore keep 16 ps of hold margin
+at the block's inputs, or time those paths on the netlist and SPEF views. We
+read this behaviour from the reports and did not trace it in OpenSTA's
+source. ``make views-top-selftest`` shows the trial failing on a LEF without
+one pin, on a model without timing groups, and on instances that overlap or
+leave the die.
 
 Read-back check
 ~~~~~~~~~~~~~~~

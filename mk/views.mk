@@ -242,3 +242,85 @@ views-check-selftest:
 	@echo "VIEWS SELFTEST PASS: the read-back failed on $(SELFTEST_PORT) alone in the LEF and in the FF model," \
 		"the FF timing failed with the SS model, and the func SS SDC read-back failed on a source line" \
 		"and on a missing set_input_delay alone"
+
+# TOP-LEVEL TRIAL
+# Four instances of the block in a 2x2 array, placed and timed from the views
+# alone in one OpenROAD session. Runs go under the build folder and never
+# under VIEWS_DIR, which may hold released views.
+VIEWS_TOP_RUN ?= $(WORK)/views_top
+VIEWS_TOP_SELFTEST ?= $(WORK)/views_top_selftest
+VIEWS_TOP = $(ORFS) run NUM_CORES=1 TICAL_WORK=$(WORK) RUN_SCRIPT=$(CURDIR)/scripts/views_top.tcl \
+	RUN_LOG_NAME_STEM=views_top
+# The top netlist connects every RTL port bit of each instance. $(1) is the
+# views folder, $(2) the run folder and $(3) any further setting.
+views_top = mkdir -p $(2) && $(call rtl_ports,$(2)/rtl_ports.txt) && \
+	python3 scripts/views_top_netlist.py $(2)/rtl_ports.txt $(2)/tical_quad.v && \
+	$(VIEWS_TOP) WORK_HOME=$(2)/orfs TICAL_VIEWS=$(1) TICAL_PORTS=$(2)/rtl_ports.txt \
+		TICAL_NETLIST=$(2)/tical_quad.v TICAL_REPORT=$(2)/views_top.txt \
+		TICAL_TIMING=$(2)/views_top_timing.rpt $(3) > $(2)/views_top.log 2>&1
+
+.PHONY: views-top views-top-selftest
+
+views-top:
+	rm -rf $(VIEWS_TOP_RUN)
+	@status=0; $(call views_top,$(VIEWS_DIR),$(VIEWS_TOP_RUN)) || status=1; \
+	cat $(VIEWS_TOP_RUN)/views_top.txt 2>/dev/null || tail -n 20 $(VIEWS_TOP_RUN)/views_top.log; \
+	tail -n 1 $(VIEWS_TOP_RUN)/views_top.txt 2>/dev/null | grep -q '^VIEWS TOP PASS: ' || status=1; \
+	exit $$status
+
+# Four cases must each fail on their own fault alone: a LEF copy without one
+# pin, an SS model copy without timing groups, an instance moved onto its
+# neighbour, and one moved past the die edge. Both moves stay on the site and
+# row grid.
+VIEWS_TOP_OVERLAP = tical_1 {200.016 30.78}
+VIEWS_TOP_OUTSIDE = tical_3 {400.032 200.34}
+views-top-selftest:
+	rm -rf $(VIEWS_TOP_SELFTEST)
+	mkdir -p $(VIEWS_TOP_SELFTEST)/views $(VIEWS_TOP_SELFTEST)/arcless
+	for file in $(filter-out tical.lef,$(VIEWS_FILES)); do ln -s $(VIEWS_DIR)/$$file $(VIEWS_TOP_SELFTEST)/views/$$file; done
+	for file in $(filter-out tical_SS.lib,$(VIEWS_FILES)); do ln -s $(VIEWS_DIR)/$$file $(VIEWS_TOP_SELFTEST)/arcless/$$file; done
+	awk -v pin='$(SELFTEST_PORT)' '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} \
+		skip && $$1 == "END" && $$2 == pin {skip = 0}' $(VIEWS_DIR)/tical.lef > $(VIEWS_TOP_SELFTEST)/views/tical.lef
+	awk '/^ *timing *\( *\)/ {skip = 1; depth = 0} \
+		skip {depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth == 0) skip = 0; next} {print}' \
+		$(VIEWS_DIR)/tical_SS.lib > $(VIEWS_TOP_SELFTEST)/arcless/tical_SS.lib
+	@removed=$$(( $$(wc -l < $(VIEWS_DIR)/tical.lef) - $$(wc -l < $(VIEWS_TOP_SELFTEST)/views/tical.lef) )); \
+	if [ $$removed -eq 0 ] || grep -qxF '  PIN $(SELFTEST_PORT)' $(VIEWS_TOP_SELFTEST)/views/tical.lef; then \
+		echo "VIEWS TOP SELFTEST FAIL: the tical.lef copy still has $(SELFTEST_PORT)"; exit 1; \
+	fi; \
+	echo "tical.lef copy: $$removed lines of $(SELFTEST_PORT) removed"; \
+	groups=$$(grep -c 'timing *( *)' $(VIEWS_DIR)/tical_SS.lib); \
+	if [ $$groups -eq 0 ] || grep -q 'timing *( *)' $(VIEWS_TOP_SELFTEST)/arcless/tical_SS.lib; then \
+		echo "VIEWS TOP SELFTEST FAIL: the tical_SS.lib copy still has timing groups"; exit 1; \
+	fi; \
+	echo "tical_SS.lib copy: $$groups timing groups removed"
+	@for case in pin arcs overlap outside; do \
+		case $$case in \
+			pin) views=$(VIEWS_TOP_SELFTEST)/views; moves=""; \
+				expected='MISSING tical.lef has no pin $(SELFTEST_PORT), which the top netlist connects'; \
+				others='[ (]$(SELFTEST_PORT)\([ ,)]\|$$\)';; \
+			arcs) views=$(VIEWS_TOP_SELFTEST)/arcless; moves=""; \
+				expected='MISSING tical_0 has no setup into path through its model'; \
+				others='^MISSING \(tical_[0-3] has no \(setup\|hold\) \(into\|from\) path through its model\|no \(setup\|hold\) path is timed\|tical_SS.lib has no clock-tree delay on \(clk\|fab_clk\)\)$$';; \
+			overlap) views=$(VIEWS_DIR); moves='$(VIEWS_TOP_OVERLAP)'; \
+				expected='WRONG tical_1 overlaps tical_0'; others='^WRONG tical_1 overlaps tical_0$$';; \
+			outside) views=$(VIEWS_DIR); moves='$(VIEWS_TOP_OUTSIDE)'; \
+				expected='WRONG tical_3 at (400.032, 200.340) to (622.404, 349.920) leaves the die'; \
+				others='^WRONG tical_3 at .* leaves the die$$';; \
+		esac; \
+		run=$(VIEWS_TOP_SELFTEST)/$$case; \
+		if $(call views_top,$$views,$$run,TICAL_PLACEMENT="$$moves"); then \
+			echo "VIEWS TOP SELFTEST FAIL: the trial passed on the $$case case"; exit 1; \
+		fi; \
+		echo "$$case case:"; \
+		grep '^Moved\|^MISSING\|^WRONG' $$run/views_top.txt | sed 's/^/  /'; \
+		tail -n 1 $$run/views_top.txt | sed 's/^/  /'; \
+		if ! tail -n 1 $$run/views_top.txt | grep -q '^VIEWS TOP FAIL: ' || \
+			! grep -qxF "$$expected" $$run/views_top.txt || \
+			grep '^MISSING\|^WRONG' $$run/views_top.txt | grep -vq "$$others"; then \
+			echo "VIEWS TOP SELFTEST FAIL: the trial did not fail on the $$case case alone"; exit 1; \
+		fi; \
+	done
+	@echo "VIEWS TOP SELFTEST PASS: the trial failed on a tical.lef copy without $(SELFTEST_PORT)," \
+		"on a tical_SS.lib copy without arcs, on an overlap and on an instance outside the die," \
+		"each on that fault alone"

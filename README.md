@@ -126,6 +126,8 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make place`, `make cts`, `make route` | the flow through detailed placement, the clock tree, or detailed routing |
 | `make finish` | the ECO stage on the routed database in rounds (each extracts in a session of its own, repairs hold to 10 ps and setup and slew where that view shows a violation, and routes only the changed nets), then fill, the final report and the GDS |
 | `make views` | the hand-off views of a finished run: GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and SDC of each mode at each corner, then `make views-check` (doc/integration.rst) |
+| `make views-top`, `make views-top-selftest` | four instances placed in a 2x2 array and timed from the LEF and SS model alone in one OpenROAD session; the self-test must fail on a LEF without a pin, a model without arcs, an overlap and an instance outside the die |
+| `make eco-trial` | ECO round 1 again on a copy of a finished run's routed input, with a router report naming one net, so that the round repairs and routes; it fails on a DRT-1231 stop, the fallback or a router violation |
 | `make views-check-selftest` | the view read-back must fail on a LEF and a model without a port, the SS model in place of the FF one, and SDC views with a source line or a missing input delay |
 | `make signoff` | the flow from a clean checkout to GDS, then `signoff run signoff/tical.toml` and every own check; it fails if any of them fails |
 | `make xcheck scan-sim bank-order fanout slvt stage-report clock-report` | the own checks (four-state reset run on RTL and netlist, scan shift, spectrum bank order, control fanout, SLVT share, stage budget, clock tree) |

@@ -48,6 +48,27 @@ had become fuller. The run was stopped in global routing and the change was
 reverted (50e3623), so the regression's own rows and tree stay. The
 cross-product unit keeps its own tree for the same reason.
 
+Trial ``merge`` took the same RTL with one synthesis rule more: each
+regression product flattens the shared modules into itself before the
+hierarchy is fixed (``flatten tical_regress_booth*`` in flow/synth_keep.tcl).
+It ran at 4 threads, from synthesis to global route:
+
+=================================== ============ ============ ============
+figure                              closing run  b5310d4      ``merge``
+=================================== ============ ============ ============
+regression area after synthesis     2,885.6 um^2 3,430.4 um^2 2,929.1 um^2
+design area after synthesis         17,674 um^2  18,190 um^2  17,673 um^2
+setup at placement, before repair   -59.0 ps     -767.7 ps    -72.9 ps
+setup after the tree and its repair +0.59 ps     -225.6 ps    +0.33 ps
+hold buffers of the tree stage      5,369        4,250        5,335
+setup at global route               -3.85 ps     not reached  -0.62 ps
+=================================== ============ ============ ============
+
+Global route had no overflow at 19.46% usage. The change is kept on the
+branch ``shared-multipliers`` (6430b34) and not on main, because replacing
+the release RTL takes a full run of about three hours through sign-off at 8
+threads, which did not fit beside the release run.
+
 Cause of the DRT-1231 stops in the ECO route
 --------------------------------------------
 

@@ -105,6 +105,12 @@ shared     b5310d4, regression    placement -767.7    -69,159.4    n/a    n/a   
 shared     same                   clock     -225.6    n/a          +15.0  n/a      n/a    253 endpoints left by
                                   tree                                                    the repair; stopped in
                                                                                           global route
+merge      6430b34 (branch        placement -72.9     -1,353.5     n/a    n/a      n/a    17,673 um^2 after
+           shared-multipliers)                                                            synthesis; 4 threads
+merge      same                   clock     +0.33     n/a          +15.0  n/a      n/a    5,335 hold buffers
+                                  tree
+merge      same                   global    -0.62     -0.97        n/a    0        n/a    19.46% usage
+                                  route
 ecox       the closing run's      ECO trial +14.38    0            +9.82  n/a      0      round 1 with one net
            routed input                                                                   named: 1 hold buffer,
                                                                                           18 nets, 5 passes,
@@ -146,7 +152,7 @@ Records:
 * 2026-12-26-trunk-rule-and-eco-rounds.rst: run ``v11`` routed, the clock
   report on it, the cause of the low slews in the tree session, the stacked
   SRAM marker and the first ECO round.
-* 2026-12-26-shared-multipliers-and-eco-route.rst: run ``shared``, the
-  regression on the FFT's multiplier modules, the cause of the DRT-1231
+* 2026-12-26-shared-multipliers-and-eco-route.rst: runs ``shared`` and
+  ``merge``, the regression on the FFT's multiplier modules, the cause of the DRT-1231
   stops, trial ``ecox`` of the incremental ECO route, and the FFT units east
   of their column.

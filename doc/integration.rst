@@ -5,10 +5,12 @@ The block goes to chip integration as the flat hard macro ``tical``, one behind
 each two-way interleaved converter, four to a die. These notes give what a
 chip team needs to place, supply, clock, time and reset the four instances,
 and what the hand-off views leave out. Every figure below comes from the
-release sign-off of the closing run, whose final database is release 1.0,
-unless another run is named. That sign-off gave SIGNOFF PASS, so the block is
-signed off at the requirements' targets and its views are the ones to
-integrate.
+release sign-off of the closing run unless another run is named. Release 1.0
+is the final database of the release run, which repeated the closing run
+from a clean checkout and gave byte-identical databases, netlist and text
+views (the GDS and SPEF differ only in their dates). Both sign-offs gave
+SIGNOFF PASS, so the block is signed off at the requirements' targets and
+its views are the ones to integrate.
 
 The eight SRAMs are ASAP7 fakeram and fakeregfile macros, with a LEF and a
 typical-only Liberty view.

@@ -121,7 +121,7 @@ nets again.
 - Before the search, at 4 threads: DRT-1231 at
   ``u_fft/u_split/u_lifo/g_entry[38].word[0]/SE`` after 80% of the first
   pass (15.5 min, 32.5 GB). The retry on that net was stopped so that the
-  second closing run could use the memory.
+  release run could use the memory.
 - With the search (b27cb1f), at 8 threads: the round flagged three nets
   (``net8337`` of that SE pin and two SRAM pin nets) and routed 18 nets
   again. The route ended clean after five passes, with no DRT-1231 stop:

@@ -100,6 +100,12 @@ closing    same                   ECO,      +14.4     0            +7.3   n/a   
                                   signoff                                                 to repair; stage,
                                                                                           fanout, clock reports
                                                                                           PASS
+release    b27cb1f (RTL of the    every     as        as           +7.3   0        0      one make signoff from
+           closing run)           stage     closing   closing                             a clean clone, SIGNOFF
+                                            run       run                                 PASS on its first
+                                                                                          sign-off; databases
+                                                                                          byte-identical to the
+                                                                                          closing run's
 shared     b5310d4, regression    placement -767.7    -69,159.4    n/a    n/a      n/a    18,190 um^2 after
            on the FFT's modules                                                           synthesis (+515)
 shared     same                   clock     -225.6    n/a          +15.0  n/a      n/a    253 endpoints left by
@@ -152,6 +158,7 @@ Records:
 * 2026-12-26-trunk-rule-and-eco-rounds.rst: run ``v11`` routed, the clock
   report on it, the cause of the low slews in the tree session, the stacked
   SRAM marker and the first ECO round.
+* release-1.0.rst: the release run, its verdicts and views.
 * 2026-12-26-shared-multipliers-and-eco-route.rst: runs ``shared`` and
   ``merge``, the regression on the FFT's multiplier modules, the cause of the DRT-1231
   stops, trial ``ecox`` of the incremental ECO route, and the FFT units east

@@ -1,31 +1,41 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``tical`` is the final database of the closing run: ``make
-signoff`` on a clean checkout of 7e70c86 in a second clone, with the later
-commits up to be2758e pulled in before the stages that read them (the README
-names each). The netlist that the run placed is what the committed RTL
-synthesizes to, apart from source-location attributes (44a8b02).
+Release 1.0 of ``tical`` is the final database of the release run: ``make
+signoff`` on a clean clone of b27cb1f with an empty build folder, every stage
+at 8 threads and no commit pulled in. The run repeats the closing run of
+7e70c86 (runs/2026-12-26-closing-run.rst). Its RTL is the same, and its
+placed, routed and final databases and its final netlist are byte-identical
+to that run's, while the GDS and SPEF differ only in their dates. Its ECO
+round 1 judged the routed layout on its own extraction and found nothing to
+repair (setup +14.4 ps, hold +5.6 ps, no router violation).
 
 Verdict
 -------
 
-``signoff run signoff/tical.toml --release -j 4`` on that database, with the
-sign-off record of 3f3d8cb:
+The one ``make signoff`` of the release run:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tical: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   STAGE PASS: all 106 stages within 70% to 100% of 941.0 ps (lowest u_fft/u_tw2/real_rows 73.9%, highest u_fft/u_split/pair_data 97.0%)
+   CLOCK PASS: SS PASS: worst clock slew 65.7 ps at clkbuf_sram_6/Y (limit 75 ps), ...; FF PASS: worst clock slew 49.1 ps at u_regress/u_gate/u_icg/CLK (limit 75 ps), ...
+   make signoff: every check passed
+
+``signoff run signoff/tical.toml --release -j 4`` on the same database:
 
 .. code-block:: text
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS tical: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 is signed off at the requirements' targets.
-
-Every own check passed on this database in the closing run's first ``make
-signoff`` (runs/2026-12-26-closing-run.rst), whose sign-off command failed
-only on the stale pending rows and the recorded endpoint count that this
-release run no longer has. ``make signoff`` run again on the same database
-gave ``SIGNOFF PASS tical: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`` and ``make signoff: every check passed``.
+Release 1.0 is signed off at the requirements' targets, from one ``make
+signoff`` on a clean checkout. The own checks of that run were the
+four-state run on RTL and netlist, scan shift through all 16 chains and its
+self-test, spectrum bank order, control fanout, SLVT share, the stage report,
+the clock report at SS and FF and the floorplan check. Their reports are the
+same as the closing run's in runs/reports/.
 
 Targets
 -------
@@ -51,8 +61,10 @@ power on the workload                                                     78.6 m
 Views
 -----
 
-``make views`` on the final database built, and ``make views-check`` read
-back, the following (sizes in bytes):
+``make views`` on the release run's final database built, and ``make
+views-check`` read back, the following (sizes in bytes). Every view but the
+GDS and the two SPEF files is byte-identical to the one built from the
+closing run, and those three differ only in their dates.
 
 ================== =========== ==============================================
 view               size        made by
@@ -76,12 +88,17 @@ both models and the netlist; 48 model arcs a corner within 4.44 ps (SS) and
 2.06 ps (FF) of the block's own paths; each SDC view's 1,515 constraints read
 back alike. No port path touches an SRAM. The models leave out derates and
 have no early clock-to-output arc, and the power and the SRAM paths rest on
-typical-only SRAM views, so they are estimates. No view is committed.
+typical-only SRAM views, so they are estimates. ``make views-check-selftest``
+rejected every bad copy of the closing run's views, which are the same. ``make
+views-top`` placed four instances in a 2x2 array and timed them from the LEF
+and the SS model alone (VIEWS TOP PASS, worst setup +268.8 ps and hold
++53.6 ps with ideal top clocks, -15.7 ps of hold with the model's whole
+clock-tree spread taken off). No view is committed.
 
 What was not run
 ----------------
 
-No view was tried in a top-level tool. ``make xcheck-selftest`` and the
-views self-test ran on earlier databases (``v3b``) and on this RTL, not
-again on this database. The incremental route of the ECO stage was not
-needed by this run, so it has not finished on any run.
+No view was tried in a top-level tool other than OpenROAD, and the top-level
+trial read only the SS model. The FF model was not tried at the top. The
+own clock report ran in func mode in the make signoff, and in shift mode
+only by hand, where OpenSTA leaves the gated sinks unclocked.

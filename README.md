@@ -10,43 +10,41 @@ estimates on the coefficient port and as status packets.
 
 ![layout](doc/layout.png)
 
-The picture is the final database of the closing run (macros in dark grey;
+The picture is the final database of the release run (macros in dark grey;
 FFT orange, regression purple, accumulator red, packets brown, capture blue,
 spectrum buffer green, clock and repair buffers light grey), drawn by
 `scripts/layout_picture.py`.
 
-**Status.** The closing run is `make signoff` on a clean checkout (build/
-empty) of 7e70c86, in the folder of a second clone, with later commits pulled
-in before the stage that reads them: the ECO stage in rounds (2f5bf82 and
-fe0ec03), the row registers written element by element for Icarus (44a8b02;
-its synthesis is the run's netlist exactly, apart from source-location
-attributes), the four-state netlist run (f349726), the bench's `late_enable`
-section (5e10bff), the sign-off record (3f3d8cb) and the pending list
-(be2758e). Every stage ran at 8 threads. Its first `signoff run` failed only
-on pending rows that had nothing left to cover and on one recorded figure
-(timed endpoints 50,670 against 52,950); both were brought up to date, and
-the release run on the same layout, `signoff run signoff/tical.toml
---release`, gave **SIGNOFF PASS** (29 passed, 5 not applicable;
-runs/release-1.0.rst), so release 1.0 is signed off. `make signoff` run
-again on the same checkout and layout then gave SIGNOFF PASS from the
-sign-off command and a pass from every own check ("make signoff: every
-check passed"). The RTL is the rebalanced pipeline of
-the window, twiddles, split and cross products (runs/2026-12-26-stage-window.rst),
-the regression unit's share rule and the fanout copies; the core is 218.052 x
-145.260 um and the die 222.372 x 149.580 um (33,262 um^2), as frozen.
+**Status.** Release 1.0 is the final database of the release run: `make
+signoff` on a clean clone of b27cb1f with an empty build folder, every stage
+at 8 threads and no commit pulled in. That one `make signoff` gave
+**SIGNOFF PASS** from the sign-off command on its first run (29 passed, 5
+not applicable) and a pass from every own check ("make signoff: every check
+passed"), and `signoff run signoff/tical.toml --release` on its database
+gave **SIGNOFF PASS** as well (29 passed, 5 not applicable;
+runs/release-1.0.rst), so release 1.0 is signed off. The release run repeats the
+closing run of 7e70c86 (runs/2026-12-26-closing-run.rst): the RTL is the
+same, and the placed, routed and final databases and the final netlist are
+byte-identical to that run's, the GDS and SPEF apart from their dates. The
+RTL is the rebalanced pipeline of the window, twiddles, split and cross
+products (runs/2026-12-26-stage-window.rst), the regression unit's share rule
+and the fanout copies; the core is 218.052 x 145.260 um and the die 222.372 x
+149.580 um (33,262 um^2), as frozen. The figures below are from the release
+run at b27cb1f; the commits after it add the ECO trial target, the views'
+top-level trial and documents, and change no input of a stage.
 
 ## Targets and results
 
-All figures are from the closing run unless another run is named.
+All figures are from the release run unless another run is named.
 
 | target | specification | measured |
 |---|---|---|
 | core clock after the tree and repair | met at SS | setup +0.59 ps, hold +15.0 ps, placement parasitics |
 | core clock at global route | met at SS | setup -3.85 ps (TNS -5.0 ps) after the load split, no overflow, 19.7% usage |
-| detailed routing | clean | 28,006, 3,275, 2,353, 103, 13, 3, 2, 2 and 0 router violations after iterations 0 to 8 (52.7 min, 32.7 GB at 8 threads) |
-| ECO stage | routed layout judged on its own extraction | round 1 found nothing to repair: setup +14.4 ps, hold +5.6 ps, no router violation |
+| detailed routing | clean | 28,006, 3,275, 2,353, 103, 13, 3, 2, 2 and 0 router violations after iterations 0 to 8 (54.3 min, 32.7 GB at 8 threads; the closing run gave the same counts) |
+| ECO stage | routed layout judged on its own extraction, changed nets routed alone | round 1 found nothing to repair: setup +14.4 ps, hold +5.6 ps, no router violation; trial `ecox` on the same input with one net named: 1 hold buffer, 18 nets routed again, clean after 5 passes (24.5 min), no DRT-1231, then nothing to repair (setup +14.38 ps, hold +9.82 ps) |
 | routed timing | met in every mode at SS, TT and FF | setup +14.4 ps at SS, +267 ps at TT, +343 ps at FF in func (+439 ps at SS in shift); hold +7.3 ps at FF, +9.0 ps at TT, +12.3 ps at SS in both modes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run (29 passed, 5 not applicable); the first run of `make signoff` failed only on stale pending rows and one recorded figure |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on the only sign-off of the release run's `make signoff` (29 passed, 5 not applicable), and SIGNOFF PASS in its release run |
 | static IR drop | under 3% per rail | 2.30% (16.1 mV) |
 | clock tree at sign-off | clock-pin slew at TT at most 60 ps, port registers within 5% of the period | clock-pin slew 46.6 ps at TT, port registers within 26.7 ps of their mean, skew 85.8 ps, latency 348 ps at SS |
 | clock tree, own report | every clock-network pin within 75 ps at SS and FF | 65.7 ps at SS (`clkbuf_sram_6/Y`), 49.1 ps at FF; register arrivals 91.5 ps apart at SS, 43.2 ps at FF |
@@ -75,22 +73,35 @@ interface specification and the integration notes; the design review table,
 including the review of the pipeline change; the bit-exact model and its
 cases; the RTL of every unit at full size; the self-checking bench; the
 constraints of both modes; the flow through detailed routing and the ECO
-stage on the designed floorplan and power grid; the hand-off views with their
-read-back check; the own checks (four-state reset run on RTL and netlist,
-scan shift simulation, spectrum bank order, control fanout, SLVT share, stage
-report, clock report, floorplan check), each seen to fail on a bad input;
-`make signoff` from a clean checkout; and CI.
+stage on the designed floorplan and power grid, with the cause of the
+router's DRT-1231 stops in the ECO route found and removed
+(runs/2026-12-26-shared-multipliers-and-eco-route.rst); the hand-off views
+with their read-back check and a top-level trial of four instances; the own
+checks (four-state reset run on RTL and netlist, scan shift simulation,
+spectrum bank order, control fanout, SLVT share, stage report, clock report,
+floorplan check), each seen to fail on a bad input; one `make signoff` from
+a clean checkout; and CI.
 
 Open, and weaknesses found:
 
-- `make signoff` passed on its second run over the closing layout, after
-  the pending rows and the record were brought up to date; the first run
-  from the empty build folder failed on that bookkeeping alone.
-- The ECO stage's incremental route is untried to its end: on run `v11` it
-  stopped twice on DRT-1231 at flops that neither moved nor got a neighbour,
-  and the cause is not found. The stage retries the named pins' nets twice
-  and then routes every net from the guides. In the closing run the first
-  round found nothing to repair, so no route was needed.
+- The ECO stage's incremental route has finished only in trial `ecox`. In
+  the closing and release runs round 1 found nothing to repair, so no route
+  was needed.
+  `make eco-trial` repeats that trial on any finished run.
+- The regression keeps its own carry-save tree and Booth rows beside the
+  FFT's. With the FFT's modules (b5310d4) the regression grew by 19%, because
+  each shared module stays a hierarchy of its own in synthesis, and setup at
+  placement read -768 ps, so the change was reverted. With those modules
+  flattened into each regression product before synthesis (trial `merge`,
+  branch `shared-multipliers`), the area (17,673 um^2) and the timing at the
+  clock tree (+0.33 ps) and at global route (-0.62 ps) match the closing
+  run. It needs a full run through sign-off before it can replace the
+  release RTL.
+- The own clock report runs in func mode at SS and FF. Run by hand in shift
+  mode on the released database, it reads the same worst slews (65.7 and
+  49.1 ps), but OpenSTA passes no clock edge through the clock gates, whose
+  test enable that mode holds at 1, so 9,463 gated sinks read unclocked.
+  Sign-off's clocks check times both modes and passes.
 - The four-state run is weak as a reset check: with each of the 138 reset
   assignments deleted in turn, the RTL run caught 4, and a screen of 85 of
   the rest through a plain synthesis went X at an output in 14. It now also
@@ -106,8 +117,9 @@ Open, and weaknesses found:
   which the integration notes state as an input condition.
 - The own clock report shows register arrivals 91.5 ps apart at SS (73 ps on
   `v3b`); sign-off's clock checks pass.
-- The regression's own carry-save and Booth rows beside the FFT's were not
-  merged; that RTL change was not attempted this pass.
+- The timing models declare `VDD` and `VSS` as plain inputs, and a top that
+  times the block from them with ideal clocks must keep 16 ps of hold margin
+  at the block's inputs (doc/integration.rst, top-level trial).
 - `FFT_WIDTH` stays 2, with the outline sized and frozen for it; a width-1
   variant with a smaller outline is later work.
 
@@ -134,11 +146,11 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make xcheck-selftest bank-order-selftest scan-sim-selftest` | the own checks' self-tests on bad copies |
 | `bash .ci/run` | what CI runs |
 
-In the closing run the stages took, at 8 threads: synthesis to global route
-about 42 minutes, detailed routing 53 minutes (32.7 GB), the ECO stage 4
-minutes (one extraction and its judgement), fill, the final report and the
-GDS about 6 minutes, the sign-off command 28 minutes at `-j 4`, and the own
-checks 23 minutes.
+In the release run the stages took, at 8 threads: synthesis to global route
+about 37 minutes, detailed routing 54 minutes (32.7 GB), the ECO stage about
+4 minutes (one extraction and its judgement), fill, the final report and the
+GDS about 6 minutes, the sign-off command 34 minutes at `-j 4`, and the own
+checks 25 minutes, 2 hours 37 minutes in all. `make views` took 17 minutes.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

@@ -1,29 +1,6 @@
 set views $::env(TICAL_VIEWS)
-set report [open $::env(TICAL_REPORT) w]
-set misses 0
-
-proc note {line} {
-  puts $::report $line
-  puts $line
-}
-
-proc miss {line} {
-  incr ::misses
-  note $line
-}
-
-proc finish {verdict} {
-  note $verdict
-  close $::report
-  exit [expr {$::misses > 0}]
-}
-
-proc read_view {what command} {
-  if {[catch {uplevel #0 $command} message]} {
-    miss "MISSING $what did not load: $message"
-    finish "read-back FAIL: $what did not load"
-  }
-}
+set check_name "read-back"
+source [file join [file dirname [info script]] view_report.tcl]
 
 # RTL PORTS
 # The list is Yosys' portlist of module tical, where a scalar is written [0:0].

@@ -1,46 +1,23 @@
 set views $::env(TICAL_VIEWS)
-set report [open $::env(TICAL_REPORT) w]
-set misses 0
-
-proc note {line} {
-  puts $::report $line
-  puts $line
-}
-
-proc miss {line} {
-  incr ::misses
-  note $line
-}
-
-proc finish {verdict} {
-  note $verdict
-  close $::report
-  exit [expr {$::misses > 0}]
-}
-
-proc load_view {what command} {
-  if {[catch {uplevel #0 $command} message]} {
-    miss "MISSING $what did not load: $message"
-    finish "VIEWS TOP FAIL: $what did not load"
-  }
-}
+set check_name "VIEWS TOP"
+source [file join [file dirname [info script]] view_report.tcl]
 
 # LIBRARIES AND VIEWS
-load_view "the SS cell Liberty" {
+read_view "the SS cell Liberty" {
   foreach lib $::env(WC_NLDM_LIB_FILES) {
     read_liberty $lib
   }
 }
-load_view tical_SS.lib {read_liberty $views/tical_SS.lib}
-load_view "the tech and cell LEFs" {
+read_view tical_SS.lib {read_liberty $views/tical_SS.lib}
+read_view "the tech and cell LEFs" {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
   }
 }
-load_view tical.lef {read_lef $views/tical.lef}
-load_view "the top netlist" {
+read_view tical.lef {read_lef $views/tical.lef}
+read_view "the top netlist" {
   read_verilog $::env(TICAL_NETLIST)
   link_design tical_quad
 }

@@ -144,7 +144,10 @@ nets again.
 route that ends with no DRT-1231, no fallback and no router violation. The
 two trials above were run by hand with the same commands, before the target
 was written, and the first of them, with the stage of 50e3623, is the case
-that the target must fail on. The
+that the target must fail on. ``make eco-trial`` on the release run's input
+(the same database) then gave the same five passes and ``ECO TRIAL PASS: 15
+nets routed again, no DRT-1231 and no router violation`` (23.7 min; the
+count leaves out the three nets of the edge search). The
 incremental route costs about half a full route (24.5 against 52.7 min),
 because every pass still visits the whole die, and the same memory.
 

@@ -94,14 +94,7 @@ proc load_block {corner} {
 set mode $::env(TICAL_CHECK)
 if {$mode eq "readback"} {
   # LIBRARIES AND VIEWS
-  read_view "the tech and cell LEFs" {
-    read_lef $::env(TECH_LEF)
-    read_lef $::env(SC_LEF)
-    foreach lef $::env(ADDITIONAL_LEFS) {
-      read_lef $lef
-    }
-  }
-  read_view tical.lef {read_lef $views/tical.lef}
+  read_lefs
   read_view tical_SS.lib {read_liberty $views/tical_SS.lib}
   read_view tical_FF.lib {read_liberty $views/tical_FF.lib}
   read_view tical.v {

@@ -24,3 +24,14 @@ proc read_view {what command} {
     finish "$::check_name FAIL: $what did not load"
   }
 }
+
+proc read_lefs {} {
+  read_view "the tech and cell LEFs" {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+      read_lef $lef
+    }
+  }
+  read_view tical.lef {read_lef $::views/tical.lef}
+}

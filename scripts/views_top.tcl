@@ -9,14 +9,7 @@ read_view "the SS cell Liberty" {
   }
 }
 read_view tical_SS.lib {read_liberty $views/tical_SS.lib}
-read_view "the tech and cell LEFs" {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-}
-read_view tical.lef {read_lef $views/tical.lef}
+read_lefs
 read_view "the top netlist" {
   read_verilog $::env(TICAL_NETLIST)
   link_design tical_quad

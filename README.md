@@ -87,7 +87,8 @@ Open, and weaknesses found:
 - The ECO stage's incremental route has finished only in trial `ecox`. In
   the closing and release runs round 1 found nothing to repair, so no route
   was needed.
-  `make eco-trial` repeats that trial on any finished run.
+  `make eco-trial` repeats that trial on any finished run, and on the
+  release run it passed with the same five router passes.
 - The regression keeps its own carry-save tree and Booth rows beside the
   FFT's. With the FFT's modules (b5310d4) the regression grew by 19%, because
   each shared module stays a hierarchy of its own in synthesis, and setup at

@@ -159,6 +159,10 @@ views-check:
 # model, because its bus_type still declares the bit.
 SELFTEST_PORT ?= cfg_ready
 VIEWS_SELFTEST = $(VIEWS_RUN)/selftest
+
+# A copy of the LEF $(1) without the pin SELFTEST_PORT, written to $(2).
+lef_without_pin = awk -v pin='$(SELFTEST_PORT)' '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} \
+	skip && $$1 == "END" && $$2 == pin {skip = 0}' $(1) > $(2)
 views-check-selftest:
 	rm -rf $(VIEWS_SELFTEST)
 	mkdir -p $(VIEWS_SELFTEST)
@@ -168,8 +172,7 @@ views-check-selftest:
 		for file in $(VIEWS_FILES); do ln -s $(VIEWS_DIR)/$$file $(VIEWS_SELFTEST)/$$kind/$$file; done; \
 	done
 	rm $(VIEWS_SELFTEST)/lef/tical.lef $(VIEWS_SELFTEST)/liberty/tical_FF.lib
-	awk -v pin='$(SELFTEST_PORT)' '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} \
-		skip && $$1 == "END" && $$2 == pin {skip = 0}' $(VIEWS_DIR)/tical.lef > $(VIEWS_SELFTEST)/lef/tical.lef
+	$(call lef_without_pin,$(VIEWS_DIR)/tical.lef,$(VIEWS_SELFTEST)/lef/tical.lef)
 	awk -v pin='pin("$(SELFTEST_PORT)")' 'index($$0, pin) {skip = 1; depth = 0} \
 		skip {depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth == 0) skip = 0; next} {print}' \
 		$(VIEWS_DIR)/tical_FF.lib > $(VIEWS_SELFTEST)/liberty/tical_FF.lib
@@ -279,8 +282,7 @@ views-top-selftest:
 	mkdir -p $(VIEWS_TOP_SELFTEST)/views $(VIEWS_TOP_SELFTEST)/arcless
 	for file in $(filter-out tical.lef,$(VIEWS_FILES)); do ln -s $(VIEWS_DIR)/$$file $(VIEWS_TOP_SELFTEST)/views/$$file; done
 	for file in $(filter-out tical_SS.lib,$(VIEWS_FILES)); do ln -s $(VIEWS_DIR)/$$file $(VIEWS_TOP_SELFTEST)/arcless/$$file; done
-	awk -v pin='$(SELFTEST_PORT)' '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} \
-		skip && $$1 == "END" && $$2 == pin {skip = 0}' $(VIEWS_DIR)/tical.lef > $(VIEWS_TOP_SELFTEST)/views/tical.lef
+	$(call lef_without_pin,$(VIEWS_DIR)/tical.lef,$(VIEWS_TOP_SELFTEST)/views/tical.lef)
 	awk '/^ *timing *\( *\)/ {skip = 1; depth = 0} \
 		skip {depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth == 0) skip = 0; next} {print}' \
 		$(VIEWS_DIR)/tical_SS.lib > $(VIEWS_TOP_SELFTEST)/arcless/tical_SS.lib

@@ -117,7 +117,9 @@ eco-trial:
 	@if grep -q 'DRT-1231\|^eco: fallback' $(ECO_TRIAL_LOG); then echo "ECO TRIAL FAIL: the route stopped on DRT-1231"; exit 1; fi
 	@test -s $(ECO_TRIAL_RESULTS)/5_4_eco_1.odb || { echo "ECO TRIAL FAIL: no routed database"; exit 1; }
 	@if [ -s $(ECO_TRIAL_DRC) ]; then echo "ECO TRIAL FAIL: router violations in $(ECO_TRIAL_DRC)"; exit 1; fi
-	@echo "ECO TRIAL PASS: $$(sed -n 's/^eco: \([0-9]*\) nets to route again.*/\1 nets routed again/p' $(ECO_TRIAL_LOG)), no DRT-1231 and no router violation"
+	@counts=$$(sed -n 's/^eco: \([0-9]*\) nets to route again.*/\1 changed nets/p; \
+		s/^eco: \([0-9]*\) nets end on a router box edge.*/and \1 nets on router box edges/p' $(ECO_TRIAL_LOG) | paste -sd ' '); \
+	echo "ECO TRIAL PASS: $$counts routed again, no DRT-1231 and no router violation"
 
 finish: eco
 	$(ORFS) finish

@@ -147,7 +147,8 @@ was written, and the first of them, with the stage of 50e3623, is the case
 that the target must fail on. ``make eco-trial`` on the release run's input
 (the same database) then gave the same five passes and ``ECO TRIAL PASS: 15
 nets routed again, no DRT-1231 and no router violation`` (23.7 min; the
-count leaves out the three nets of the edge search). The
+count left out the three nets of the edge search, and the target's message
+now gives both counts). The
 incremental route costs about half a full route (24.5 against 52.7 min),
 because every pass still visits the whole die, and the same memory.
 

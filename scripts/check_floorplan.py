@@ -361,11 +361,16 @@ def main():
     start = start_area / (width * height)
     ok = abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE
     report.check(ok, f"starting utilization {START_UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%}", f"{start:.2%}")
-    placed_area, _ = area_of(placed.components, sizes)
-    print(f"utilization after placement {placed_area / (width * height):.2%}")
-    logic = [c["master"] for c in placed.components.values() if not c["master"].startswith(("TAPCELL", "fake"))]
+    # Fill and decap cells, which a finished layout holds, count neither here
+    # nor in the SLVT check.
+    placed_name = os.path.basename(args.placed)
+    standard = {n: c for n, c in placed.components.items() if not c["master"].startswith(("FILLER", "DECAP"))}
+    placed_area, _ = area_of(standard, sizes)
+    print(f"{placed_name}: utilization {placed_area / (width * height):.2%} without fill and decap cells")
+    logic = [c["master"] for c in standard.values() if not c["master"].startswith(("TAPCELL", "fake"))]
     slvt = sum(1 for master in logic if master.endswith("_SL"))
-    print(f"cells {len(logic)} without taps and macros, SLVT {slvt} ({slvt / max(1, len(logic)):.1%})")
+    print(f"{placed_name}: {len(logic)} standard cells without taps, macros, fill and decap, "
+          f"SLVT {slvt} ({slvt / max(1, len(logic)):.1%})")
     aspect = width / height
     report.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "outline 3:2 wide", f"{aspect:.3f}")
 

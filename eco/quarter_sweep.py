@@ -5,14 +5,15 @@ one of 128 frames from a fresh estimator (held results zero). The window's
 sums are kept, so that every candidate rule is judged on the same sums:
 
 * the reset fit range with another KMAX (pairs 2 to KMAX), and
-* the reset fit range with a stricter share rule (c S0 < PT held, for c of
-  4 and 2 in place of 8).
+* pairs 2 to 125 and 2 to 117 with a stricter share rule (c S0 < PT held,
+  for c of 4 and 2 in place of 8).
 
 False skew is the posted skew reading minus the injected skew, in fs. A
 quiet window posts nothing and counts as held. The report gives, for each
 candidate and window, the worst |false skew| over posted tones within 8 bins
-of a quarter of the sample rate (bins 120 to 136) and over tones 8 to 10 bins
-from it (bins 118 to 120 and 136 to 138), with the tone that gives each.
+of a quarter of the sample rate (bins 120 to 136), over tones 8 to 10 bins
+from it (bins 118 to 120 and 136 to 138) and over tones 10 to 12 bins from it
+(bins 116 to 118 and 138 to 140), with the tone that gives each.
 
     python3 eco/quarter_sweep.py --model DIR [--out FILE] [--jobs N]
 
@@ -30,10 +31,10 @@ AMPLITUDE = 0.7
 SKEW = 100e-15
 KMIN = 2
 KMAX_CANDIDATES = [125, 124, 123, 122, 121, 120, 119, 118, 117, 116]
-SHARE_CANDIDATES = [4, 2]
+SHARE_CANDIDATES = [(125, 4), (125, 2), (117, 4), (117, 2)]
 # (window, bin step in hundredths, phases)
-PLAN = [(16, 5, 24), (128, 10, 12)]
-FIRST_BIN, LAST_BIN = 11800, 13800   # hundredths of a bin
+PLAN = [(16, 5, 24), (128, 10, 24)]
+FIRST_BIN, LAST_BIN = 11600, 14000   # hundredths of a bin
 
 model = None
 signals = None
@@ -73,11 +74,11 @@ def judge(task):
         s = model.solve(m, model.Results())
         rows.append((f"KMAX {kmax}", s.posted, skew_fs(s.b1) - injected_fs if s.posted else 0.0,
                      m.S0 / m.PT if m.PT else 0.0))
-    m = model.moments(sums, KMIN, model.RESET_KMAX)
-    s = model.solve(m, model.Results())
-    for c in SHARE_CANDIDATES:
+    for kmax, c in SHARE_CANDIDATES:
+        m = model.moments(sums, KMIN, kmax)
+        s = model.solve(m, model.Results())
         posted = s.posted and not c * m.S0 < m.PT
-        rows.append((f"share 1/{c}", posted, skew_fs(s.b1) - injected_fs if posted else 0.0,
+        rows.append((f"{kmax}, 1/{c}", posted, skew_fs(s.b1) - injected_fs if posted else 0.0,
                      m.S0 / m.PT if m.PT else 0.0))
     return window, hundredths, phase_index, rows
 
@@ -89,12 +90,12 @@ def tasks():
                 yield window, hundredths, phase_index, phases
 
 
-def within(hundredths):
-    return 12000 <= hundredths <= 13600
+ZONES = [("within 8", 0, 800), ("8 to 10", 800, 1000), ("10 to 12", 1000, 1200)]
 
 
-def beyond(hundredths):
-    return 11800 <= hundredths <= 12000 or 13600 <= hundredths <= 13800
+def zones(hundredths):
+    distance = abs(hundredths - 12800)
+    return [name for name, low, high in ZONES if low <= distance <= high]
 
 
 def main():
@@ -111,9 +112,8 @@ def main():
     # worst[(candidate, window, zone)] = (|false skew|, bin, phase, share, posted count, count)
     worst = {}
     for window, hundredths, phase_index, rows in results:
-        zones = [z for z, test in (("within 8", within), ("8 to 10", beyond)) if test(hundredths)]
         for candidate, posted, false_fs, share in rows:
-            for zone in zones:
+            for zone in zones(hundredths):
                 key = (candidate, window, zone)
                 best = worst.get(key, (0.0, None, None, None, 0, 0))
                 count = best[5] + 1
@@ -132,7 +132,7 @@ def main():
     candidates = [r[0] for r in results[0][3]]
     for candidate in candidates:
         for window, _, phases in PLAN:
-            for zone in ("within 8", "8 to 10"):
+            for zone, _, _ in ZONES:
                 value, tone_bin, phase_index, share, posts, count = worst[(candidate, window, zone)]
                 where = (f"{tone_bin:7.2f}  {phase_index:2d}/{phases:<2d}  {share:.3f}"
                          if tone_bin is not None else "      -      -      -")

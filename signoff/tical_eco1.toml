@@ -28,10 +28,13 @@ gds = "build/flow/$flow/results/asap7/tical/base/6_final.gds"
 
 # RELEASE 1.0 AS THE START
 # The patch changes the reset value of FIT.KMAX, which moves bit 3 of the
-# fabric register and of its core copy. Six cells take the place of the six
-# that fed those two pins, and the fill gives way around them. Everything
-# else stays: ports, pins and outline, the clock tree, and every other cell
-# where it stood.
+# fabric register and of its core copy. Six new cells take the place of the
+# six that fed those two pins, so the netlist and its logic change, and the
+# fill gives way where cells came and went, so the base layers change too.
+# The rest is kept:
+# - ports, pins, pin order and outline: the change has no port;
+# - clock tree: no register is added or removed, and no clock net is touched;
+# - placement: only new cells are placed, every other cell is locked.
 [frozen]
 start = "build/flow/$release/results/asap7/tical/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

@@ -333,3 +333,69 @@ from the closing run and are given in its run record.
      - the fanout report on the placed database of ``v13``: no accumulator
        flop over 48 (the ``y`` copies at up to 31 sinks on the placed trial
        of the accumulator plan). The fanout report of the closing run.
+
+Findings on release 1.0
+-----------------------
+
+The first change to release 1.0 is a functional ECO (release 1.1). Its row
+below was reviewed by one reviewer who had only the requirements, the
+specification and the change. The reviewer's findings and what followed are
+listed under the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At the reset configuration (FIT 0x00007D02, pairs 2 to 125) a single
+       tone at bin 125.5 or 130.5, within the 8 bins of a quarter of the
+       sample rate that the integration notes rule out, keeps half its power
+       in the fitted pairs and posts up to 151.8 fs of false skew with no
+       flag.
+     - serious
+     - The reset KMAX is 117 (FIT 0x00007502), so every single tone within 8
+       bins gives quiet windows at the reset configuration (specification,
+       Regression). It is an ECO on release 1.0's final database: bit 3 of
+       ``reg_kmax`` and of its core copy ``cfg_kmax`` change their reset
+       value.
+     - the quarter-rate sweep over bins 116 to 140 (``make eco1-sweep``);
+       model tests of tones at bins 125.5 and 130.5 over 16 and 128 frames at
+       both ranges, of a tone and a multitone at the new range against the
+       old one; bench run ``reset_fit`` (case ``quarter_reset``: a posted
+       window, then two quiet ones with its results held, FIT never written);
+       sign-off level ``tical_eco1`` on the ECO's layout.
+
+The review of the change gave these findings:
+
+* Serious: the 128-frame figure of the sweep (132.7 fs) was below what a new
+  model test asserts (over 140 fs), because that sweep took 12 phases. The
+  sweep now takes 24 phases at both window lengths and reads 151.2 fs.
+* Serious: the sweep stopped at bin 118, where the worst figures lay. It now
+  covers bins 116 to 140, and at pairs 2 to 117 no tone there posts more than
+  19.1 fs.
+* Serious: the change as reviewed did not hold the ECO's layout stage, its
+  sign-off level or a result. They are ``eco/eco1.tcl`` with
+  ``eco/cones.py``, level ``tical_eco1`` and the release record of 1.1.
+* Serious: nothing tested normal estimation at the new range. Case
+  ``quarter_reset`` now posts a window before the two quiet ones, so the
+  held results are not zero, and model tests hold a tone and a multitone at
+  pairs 2 to 117 to the old range and to a floating-point fit. No bench case
+  runs a dense signal at the new range.
+* Minor: the cost was not stated. The integration notes now give the pairs
+  left out, the highest fitted frequency and the tone at bin 118.
+* Minor: a fabric reset alone brings FIT back to pairs 2 to 117. The
+  integration notes say so. No bench run checks the core's range after a
+  fabric reset alone.
+* Minor: the choice was thinly argued. The run record of the ECO gives the
+  sweep for KMAX 116 to 125 and for the share rules at both ranges. A fixed
+  exclusion of pairs 118 and up was not taken, because it changes the
+  regression's pair selection, where this ECO changes two register inputs,
+  and it would take the range from software.
+* Remark: "first side lobe" was the wrong term for the neighbouring bin, and
+  the quiet claim rested on the sweep alone. The specification now names
+  the bin and gives the bound (2.5 bins from pair 117).
+* Remark: the test that only ``quarter_reset`` runs at the reset range stays,
+  since no second case was added.

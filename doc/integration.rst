@@ -345,9 +345,10 @@ Input conditions for convergent estimates
 The estimates settle on the converter's mismatch when the input meets these
 conditions, and the chip's use of the block should keep to them:
 
-* Power in the fit range. The fitted pairs (KMIN to KMAX, pairs 2 to 125 by
-  default, never 1, 126 or 127) must carry signal and at least one eighth of
-  the power of all 127 pairs, or the window is quiet and nothing is posted.
+* Power in the fit range. The fitted pairs (KMIN to KMAX, pairs 2 to 117 by
+  default from release 1.1 and 2 to 125 in release 1.0, never 1, 126 or 127)
+  must carry signal and at least one eighth of the power of all 127 pairs, or
+  the window is quiet and nothing is posted.
 * No two independent signals in one pair. A tone within about 4 bins of the
   mirror (256 - k) of another tone puts both bins of a pair under different
   signals. Their product turns each frame by the fractional part of the two
@@ -359,11 +360,19 @@ conditions, and the chip's use of the block should keep to them:
   so this is a limit of the method, not of the arithmetic.
 * Nothing within about 8 bins of a quarter of the sample rate. The window
   spreads such a tone into both bins of the pairs near 128, where its own
-  leakage looks like an image. A tone whose fitted pairs hold only that
-  leakage (bin 126.5) gives quiet windows with the results held. A tone at
-  bin 125.5 or 130.5 keeps half its power in the fitted pairs, is fitted,
-  and reads 75 to 123 fs of false skew over 16 frames, up to 151 fs over 128
-  frames depending on its phase.
+  leakage looks like an image. At the reset fit range (pairs 2 to 117) every
+  single tone within 8 bins gives quiet windows with the results held, and a
+  tone at bin 118 or 138 reads up to 19.1 fs of false skew (specification,
+  Regression). A fit range that software widens towards pair 125 brings back
+  the behaviour of release 1.0: a tone at bin 125.5 or 130.5 keeps half its
+  power in the fitted pairs, is fitted, and reads up to 151.8 fs of false
+  skew over 16 frames and 151.2 fs over 128 frames, depending on its phase.
+* The reset range leaves pairs 118 to 125 out, which are bins 118 to 125 and
+  131 to 138 (about 530 MHz of the band). Signals there are fitted only
+  through what leaks into pair 117, and the highest fitted frequency falls
+  from 0.488 to 0.457 of the half sample rate, which narrows the span that
+  the bandwidth term is fitted over. Software that wants those pairs writes
+  FIT, and a fabric reset brings FIT back to pairs 2 to 117.
 * Power at more than one frequency for the bandwidth term. A single tone
   gives a singular fit, which holds ``a2`` (flag bit 1).
 * SCALE set to the signal level, so that nothing saturates (flag bit 0) and

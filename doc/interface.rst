@@ -191,8 +191,9 @@ address name       type reset          fields
 0x01    WINDOW     RW   0x00000010     bits 7:0 frames a window, 16 to 128 (else code 5)
 0x02    SCALE      RW   0x000000FF     bits 8:0 scale bits: bit 0 for BF1 to bit 7 for
                                        BF8, bit 8 for the split
-0x03    FIT        RW   0x00007D02     bits 6:0 KMIN, bits 14:8 KMAX, each 1 to 127
-                                       (else code 5), and KMIN above KMAX gives quiet windows
+0x03    FIT        RW   0x00007502     bits 6:0 KMIN, bits 14:8 KMAX, each 1 to 127
+                                       (else code 5), and KMIN above KMAX gives quiet windows.
+                                       Release 1.0 reset to 0x00007D02 (KMAX 125)
 0x04    DROPS      RO   0x00000000     bits 15:0 estimates replaced before sending
 0x05    ID         RO   0x54494341     constant
 ======= ========== ==== ============== ===================================================

@@ -438,6 +438,36 @@ whatever the range. Pair 1 carries the converter offsets' leakage (DC into bin
 of a tone at a quarter of the sample rate, which the window spreads into both
 bins of those pairs.
 
+The reset fit range is pairs 2 to 117 (FIT resets to 0x00007502). With pairs
+2 to 125, as in release 1.0, a single tone at bin 125.5 or 130.5 keeps half
+its power in the fitted pairs and posts its own leakage as skew. With KMAX at
+117 the fit ends 11 bins below a quarter of the sample rate. A tone within 8
+bins of it (bins 120 to 136) is at least 2.5 bins from pair 117, where the
+window leaves well under one eighth of its power, so its windows are quiet.
+The quarter-rate sweep (``make eco1-sweep``) shows the same on a grid: single
+tones at 0.7 of full scale with 100 fs of skew injected, SCALE 0x0FF, bins 116
+to 140 in steps of 0.05 over 16 frames and 0.1 over 128 frames, 24 phases
+each. False skew is the posted reading less the injected skew.
+
+============ ====== ================================ =============================
+reset range  frames worst false skew, bins 120-136   worst, bins 118-120, 136-138
+============ ====== ================================ =============================
+2 to 125     16     151.8 fs (bin 125.5)             12.6 fs (bin 118.0)
+2 to 125     128    151.2 fs (bin 125.5)             12.3 fs (bin 118.0)
+2 to 117     16     none posted (7,704 tones quiet)  19.1 fs (bin 118.0)
+2 to 117     128    none posted (3,864 tones quiet)  18.4 fs (bin 118.0)
+============ ====== ================================ =============================
+
+A tone one bin above KMAX puts one sixth of its power into pair KMAX, the bin
+next to the main lobe's peak. That clears the one-eighth rule, so the tone at
+bin 118 now posts up to 19.1 fs where it posted 12.6 fs before, and no tone
+from bin 116 to 140 posts more. KMAX 117 was chosen by the sweep and by the
+size of the ECO. KMAX 118 also holds every tone within 8 bins but lets the
+tone at bin 119 post 21.4 fs, KMAX 119 to 124 let tones within 8 bins post
+17 to 60 fs, and 117 differs from 125 in bit 3 alone, so the ECO changes two
+register inputs. A stricter share rule (``4 S0 < PT`` or ``2 S0 < PT``) with
+pairs 2 to 125 holds neither half-bin tone, whose fitted share is one half.
+
 For each pair the stronger bin gives the frequency: ``f = k`` if ``PA >= PB``,
 else ``f = 256 - k``. With ``f1 = k`` and ``f2 = 256 - k`` the pair's terms are
 (``>>`` an arithmetic shift, rounding toward minus infinity):

@@ -23,6 +23,12 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [$inst getPlacementStatus]
 }
 
+# The global router follows every change from here on, so that the changed
+# nets get new guides. Fillers come out for the legalizer and go back after
+# the route, so only the gaps where cells changed get new fill.
+remove_fillers
+global_route -start_incremental
+
 # PATCH
 proc find_pin {name} {
   set split [string last / $name]
@@ -144,9 +150,7 @@ puts "eco1: [llength $::tical_new_cells] cells added, [llength $removed] dead ce
 
 # PLACEMENT
 # Each new cell starts at the centre of the pins that it connects, and the
-# legalizer moves only new cells. Fillers come out for it and go back after
-# the route, so only the gaps where cells changed get new fill.
-remove_fillers
+# legalizer moves only new cells.
 foreach inst $::tical_new_cells {
   set xs {}
   set ys {}
@@ -194,7 +198,7 @@ report_worst_slack -min
 foreach inst $::tical_new_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      report_checks -through [$iterm getName /] -format end
+      report_checks -through [$iterm getName /] -path_delay min_max -format end
     }
   }
 }
@@ -215,7 +219,6 @@ proc destroy_wire {net} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -start_incremental
 foreach name $changed {
   destroy_wire [$block findNet $name]
 }

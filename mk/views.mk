@@ -57,9 +57,11 @@ views:
 	$(VIEWS_OPENROAD) RUN_LOG_NAME_STEM=views_FF TICAL_VIEW=liberty TICAL_CORNER=BC \
 		TICAL_SPEF=$(VIEWS_DIR)/tical_FF.spef TICAL_SDC=$(VIEWS_RUN)/tical_func_model.sdc \
 		TICAL_OUT=$(VIEWS_DIR)/tical_FF.lib
+	python3 scripts/liberty_power_pins.py $(VIEWS_DIR)/tical_SS.lib
+	python3 scripts/liberty_power_pins.py $(VIEWS_DIR)/tical_FF.lib
 	@printf '%s\t%s\n' \
-		tical_SS.lib "$(VIEWS_COMMAND) TICAL_VIEW=liberty TICAL_CORNER=WC TICAL_SPEF=tical_SS.spef TICAL_SDC=run/tical_func_model.sdc" \
-		tical_FF.lib "$(VIEWS_COMMAND) TICAL_VIEW=liberty TICAL_CORNER=BC TICAL_SPEF=tical_FF.spef TICAL_SDC=run/tical_func_model.sdc" \
+		tical_SS.lib "$(VIEWS_COMMAND) TICAL_VIEW=liberty TICAL_CORNER=WC TICAL_SPEF=tical_SS.spef TICAL_SDC=run/tical_func_model.sdc, then scripts/liberty_power_pins.py" \
+		tical_FF.lib "$(VIEWS_COMMAND) TICAL_VIEW=liberty TICAL_CORNER=BC TICAL_SPEF=tical_FF.spef TICAL_SDC=run/tical_func_model.sdc, then scripts/liberty_power_pins.py" \
 		>> $(VIEWS_RUN)/commands.txt
 
 # Constraints
@@ -131,8 +133,12 @@ views-check:
 			TICAL_MODE=$$mode TICAL_CORNER=$$corner TICAL_VIEWS=$(VIEWS_DIR) TICAL_COUNTS=$(VIEWS_CHECK)/$$report.helper \
 			TICAL_REPORT=$(VIEWS_CHECK)/$$report.txt > $(VIEWS_CHECK)/$$report.log 2>&1 || status=1; \
 	done; \
-	for report in readback timing_WC timing_BC $(VIEWS_SDC_REPORTS); do \
-		echo; cat $(VIEWS_CHECK)/$$report.txt 2>/dev/null; tail -n 3 $(VIEWS_CHECK)/$$report.log | grep -i error; \
+	for label in SS FF; do \
+		python3 scripts/liberty_power_pins.py --check $(VIEWS_DIR)/tical_$$label.lib > $(VIEWS_CHECK)/supply_$$label.txt \
+			|| status=1; \
+	done; \
+	for report in readback timing_WC timing_BC $(VIEWS_SDC_REPORTS) supply_SS supply_FF; do \
+		echo; cat $(VIEWS_CHECK)/$$report.txt 2>/dev/null; tail -n 3 $(VIEWS_CHECK)/$$report.log 2>/dev/null | grep -i error; \
 	done; \
 	echo; \
 	if [ "$$(grep -v '^\*DATE' $(VIEWS_DIR)/tical_SS.spef | sha1sum)" = "$$(grep -v '^\*DATE' $(VIEWS_DIR)/tical_FF.spef | sha1sum)" ]; then \
@@ -148,7 +154,7 @@ views-check:
 		other=$$(diff $(VIEWS_CHECK)/$${mode}_SS.unpinned $(VIEWS_CHECK)/$${mode}_FF.unpinned | grep -c '^<'); \
 		echo "tical_$${mode}_SS.sdc and tical_$${mode}_FF.sdc differ in $$lines lines, $$other of them beyond the reference pins"; \
 	done; \
-	verdicts="$$(for report in readback timing_WC timing_BC $(VIEWS_SDC_REPORTS); do \
+	verdicts="$$(for report in readback timing_WC timing_BC $(VIEWS_SDC_REPORTS) supply_SS supply_FF; do \
 		tail -n 1 $(VIEWS_CHECK)/$$report.txt 2>/dev/null | grep ' PASS: \| FAIL: ' || echo "$$report: no verdict"; \
 		done | paste -sd ';' - | sed 's/;/; /g')"; \
 	if [ $$status -ne 0 ]; then echo "VIEWS FAIL: $$verdicts"; exit 1; fi; \
@@ -242,9 +248,20 @@ views-check-selftest:
 		fi; \
 	done
 
+# An FF model whose supplies are plain input pins again, as write_timing_model
+# gives them, must fail the supply check.
+	mkdir -p $(VIEWS_SELFTEST)/supply
+	sed -e 's/pg_pin("/pin("/' -e 's/pg_type : primary_\(power\|ground\);/direction : input;/' \
+		$(VIEWS_DIR)/tical_FF.lib > $(VIEWS_SELFTEST)/supply/tical_FF.lib
+	@if python3 scripts/liberty_power_pins.py --check $(VIEWS_SELFTEST)/supply/tical_FF.lib \
+		> $(VIEWS_SELFTEST)/supply.txt; then \
+		echo "VIEWS SELFTEST FAIL: the supply check passed on a model with VDD and VSS as inputs"; exit 1; \
+	fi
+	@sed 's/^/  /' $(VIEWS_SELFTEST)/supply.txt
+
 	@echo "VIEWS SELFTEST PASS: the read-back failed on $(SELFTEST_PORT) alone in the LEF and in the FF model," \
-		"the FF timing failed with the SS model, and the func SS SDC read-back failed on a source line" \
-		"and on a missing set_input_delay alone"
+		"the FF timing failed with the SS model, the func SS SDC read-back failed on a source line" \
+		"and on a missing set_input_delay alone, and the supply check failed on plain supply pins"
 
 # TOP-LEVEL TRIAL
 # Four instances of the block in a 2x2 array, placed and timed from the views

@@ -71,12 +71,16 @@ ECO1_CHECK_VARS := CHECKS_DIR=$(ECO1_CHECKS) CHECKS_RESULTS=$(ECO1_RESULTS) \
 	SLVT_ODB=$(ECO1_RESULTS)/6_final.odb STAGE_ODB=$(ECO1_RESULTS)/6_final.odb \
 	CLOCK_ODB=$(ECO1_RESULTS)/6_final.odb XCHECK_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v
 
+# The bank order check runs the patched bench, with its run at the reset FIT.
+ECO1_BANK_TESTS := workload tones singular noise long saturation config window core_reset fab_reset both_reset reset_fit
+
 signoff-eco1: eco1-finish
 	@failed=""; \
 	signoff run signoff/tical_eco1.toml -j 4 --out build/signoff/tical_eco1 || failed="$$failed signoff"; \
 	$(ECO1_MAKE) check-floorplan PLACED=$(ECO1_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
 	for check in $(OWN_CHECKS); do \
-		RTL_DIR=$(CURDIR)/$(ECO1_SRC)/rtl XCHECK_DIR=$(ECO1_CHECKS)/xcheck \
+		RTL_DIR=$(CURDIR)/$(ECO1_SRC)/rtl XCHECK_DIR=$(ECO1_CHECKS)/xcheck TB_DIR=$(CURDIR)/$(ECO1_SRC)/tb \
+			CASES_DIR=$(ECO1_SRC)/tests/cases BANK_TESTS="$(ECO1_BANK_TESTS)" \
 			$(ECO1_MAKE) $$check $(ECO1_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco1: failed:$$failed"; exit 1; fi; \

@@ -2,6 +2,8 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
+tb_dir=${TB_DIR:-$root/tb}
+cases_dir=${CASES_DIR:-tests/cases}
 out=${BANK_DIR:-$root/build/checks/bank-order}
 tests=${BANK_TESTS:-workload tones singular noise long saturation config window core_reset fab_reset both_reset}
 rm -rf "$out"
@@ -13,8 +15,8 @@ mkdir -p "$out"
 files=$(python3 -c "import json, sys; print(' '.join(f.replace('rtl/', sys.argv[1] + '/', 1) for f in json.load(open('$root/design.json'))['files']))" "$rtl_dir")
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DTICAL_BANK_PROBES --Mdir "$out/obj" --cc --main \
-    --exe --prefix Vbench --top-module tical_tb -o bench --x-initial unique --x-assign unique -I"$root/tb" \
-    -I"$rtl_dir" "$root"/sim/*.sv "$root/tb/xcheck/ICGx1_ASAP7_75t_L.v" $files "$root/tb/tical_tb.sv" \
+    --exe --prefix Vbench --top-module tical_tb -o bench --x-initial unique --x-assign unique -I"$tb_dir" \
+    -I"$rtl_dir" "$root"/sim/*.sv "$root/tb/xcheck/ICGx1_ASAP7_75t_L.v" $files "$tb_dir/tical_tb.sv" \
     > "$out/verilate.log" 2>&1; then
   tail -20 "$out/verilate.log"
   echo "BANK ORDER FAIL: the bench did not build"
@@ -29,7 +31,7 @@ fi
 # RUNS
 failed=""
 for test in $tests; do
-  (cd "$root" && "$out/obj/bench" +verilator+seed+1 +test=$test +period_ns=0.941 +cases=tests/cases) \
+  (cd "$root" && "$out/obj/bench" +verilator+seed+1 +test=$test +period_ns=0.941 +cases=$cases_dir) \
     > "$out/$test.log" 2>&1
   if grep -q "^BENCH PASS" "$out/$test.log" && grep -q "frames written to the spectrum banks" "$out/$test.log"; then
     grep "frames written to the spectrum banks" "$out/$test.log"

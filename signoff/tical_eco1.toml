@@ -38,7 +38,8 @@ gds = "build/flow/$flow/results/asap7/tical/base/6_final.gds"
 [frozen]
 start = "build/flow/$release/results/asap7/tical/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on release 1.0: two register inputs of the packet unit change, and their new gates go into free rows"
+reason = "a functional ECO on release 1.0: two register inputs of the packet unit change, and their new gates go into free rows. The start cells under except are the six gates that fed only those two inputs, removed as dead logic once the inputs moved"
+except = ["u_packet/_2729_", "u_packet/_2730_", "u_packet/_3031_", "u_packet/_3032_", "u_packet/_3033_", "u_packet/_3034_"]
 
 # Bounds from the plan of eco/cones.py, set before the layout stage: six
 # cells in and six out, fill around both included at up to four fill cells a

@@ -6,12 +6,15 @@ of its state-cell outputs, input ports and submodule outputs. A state-cell
 input, submodule input or output port whose values differ has changed. Its
 new fan-in cone is copied from the patched netlist down to the first nets
 whose values match a release net, and written as a Tcl plan for the layout
-stage. Random simulation only chooses the cut; the sign-off equivalence
-check proves the result.
+stage. Random simulation proposes each match at the cut, and z3 proves it on
+the two cones before it is taken, since a wide decode can agree with another
+net on every random vector. A match that is not proved within the time limit
+is not taken, and the cone is copied further down.
 
     python3 eco/cones.py RELEASE.v PATCHED.v PLAN.tcl --liberty DIR [--prefix eco1]
 """
 import argparse
+import subprocess
 import collections
 import itertools
 import gzip
@@ -30,6 +33,8 @@ MASK = (1 << VECTORS) - 1
 # A match on nets that are nearly constant over the random vectors proves
 # little (a wide decode reads 0 almost everywhere), so such nets are copied.
 MIN_ONES = 16
+
+PROOF_SECONDS = 60
 
 MODULE = re.compile(r"^module\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);(.*?)^endmodule", re.S | re.M)
 ATTRIBUTE = re.compile(r"\(\*.*?\*\)")
@@ -241,6 +246,86 @@ def all_bits(module):
     return bits
 
 
+# PROOF
+
+class Term:
+    """An SMT-LIB Boolean term, built by the same operators as a simulation value."""
+
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return Term(f"(and {self.text} {other.text})")
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {other.text})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {other.text})")
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+
+def cone_definitions(netlist, net, tag, leaves, lines):
+    """Defines every net of the cone of net as tag|name, and returns its symbol."""
+    done = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in done:
+            stack.pop()
+            continue
+        if current in netlist.alias:
+            target = netlist.alias[current]
+            if target not in done:
+                stack.append(target)
+                continue
+            done[current] = done[target]
+            stack.pop()
+            continue
+        if current.startswith("const:"):
+            done[current] = "true" if current.endswith("1") else "false"
+            stack.pop()
+            continue
+        if current not in netlist.driver:
+            identity = netlist.leaf.get(current, f"net:{current}")
+            leaves.add(identity)
+            done[current] = f"|{identity}|"
+            stack.pop()
+            continue
+        instance, out_pin = netlist.driver[current]
+        cell_type, pins = netlist.module.cells[instance]
+        inputs = {pin: bits[0] for pin, bits in pins.items() if pin not in netlist.functions[cell_type]}
+        missing = [bit for bit in inputs.values() if bit not in done]
+        if missing:
+            stack += missing
+            continue
+        v = {pin: Term(done[bit]) for pin, bit in inputs.items()}
+        symbol = f"|{tag}:{current}|"
+        term = eval(python_expression(netlist.functions[cell_type][out_pin]))
+        lines.append(f"(define-fun {symbol} () Bool {term.text})")
+        done[current] = symbol
+        stack.pop()
+    return done[net]
+
+
+def proved_equal(patched, patched_net, release, release_net, inverted=False):
+    """True when z3 shows the two nets equal (or complementary) for every leaf value."""
+    leaves, lines = set(), []
+    left = cone_definitions(patched, patched_net, "patched", leaves, lines)
+    right = cone_definitions(release, release_net, "release", leaves, lines)
+    relation = f"(= {left} (not {right}))" if inverted else f"(= {left} {right})"
+    text = "".join(f"(declare-const |{leaf}| Bool)\n" for leaf in sorted(leaves))
+    text += "\n".join(lines) + f"\n(assert (not {relation}))\n(check-sat)\n"
+    try:
+        result = subprocess.run(["z3", "-in", f"-T:{PROOF_SECONDS}"], input=text, capture_output=True,
+                                text=True, timeout=PROOF_SECONDS + 30)
+    except subprocess.TimeoutExpired:
+        return False
+    return result.stdout.strip() == "unsat"
+
+
 # PATCH
 
 def module_path(name):
@@ -271,21 +356,22 @@ def patch_module(release, patched, functions, prefix, start):
     def match(bit):
         if bit.startswith("const:"):
             return bit
-        return match_value(new.value(bit), bit)
+        return match_value(bit, new.value(bit), False)
 
-    def match_value(value, bit):
+    def match_value(bit, value, inverted):
         ones = bin(value).count("1")
         if ones < MIN_ONES or VECTORS - ones < MIN_ONES:
             return None
-        candidates = old_by_value.get(value, [])
-        if bit in candidates:
-            return bit
-        driven = [net for net in candidates if net in old.driver or net in old.leaf or not net.startswith("_")]
-        return (driven or candidates or [None])[0]
+        candidates = sorted(old_by_value.get(value ^ MASK if inverted else value, []),
+                            key=lambda net: (net != bit, net.startswith("_") and net not in old.driver, net))
+        for candidate in candidates:
+            if proved_equal(new, bit, old, candidate, inverted):
+                return candidate
+            print(f"cones:   {bit} agrees with release net {candidate} on every vector but is not proved equal")
+        return None
 
     def match_inverse(bit):
-        value = new.value(bit)
-        return match_value(value ^ MASK, None)
+        return match_value(bit, new.value(bit), True)
 
     def net_ref(bit):
         found = match(bit)

@@ -28,8 +28,8 @@ gds = "build/flow/$flow/results/asap7/tical/base/6_final.gds"
 
 # RELEASE 1.0 AS THE START
 # The patch changes the reset value of FIT.KMAX, which moves bit 3 of the
-# fabric register and of its core copy. Six new cells take the place of the
-# six that fed those two pins, so the netlist and its logic change, and the
+# fabric register and of its core copy. Twenty new cells take the place of
+# the six that fed those two pins, so the netlist and its logic change, and the
 # fill gives way where cells came and went, so the base layers change too.
 # The rest is kept:
 # - ports, pins, pin order and outline: the change has no port;
@@ -41,17 +41,19 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on release 1.0: two register inputs of the packet unit change, and their new gates go into free rows. The start cells under except are the six gates that fed only those two inputs, removed as dead logic once the inputs moved"
 except = ["u_packet/_2729_", "u_packet/_2730_", "u_packet/_3031_", "u_packet/_3032_", "u_packet/_3033_", "u_packet/_3034_"]
 
-# Bounds from the plan of eco/cones.py, set before the layout stage: six
-# cells in and six out, fill around both included at up to four fill cells a
-# site, no start cell moved, and the 27 nets that the stage routes again
-# with as many again for neighbours that the router may take up.
+# Bounds from the plan of eco/cones.py, set before the layout stage. The
+# sign-off counts no fill cells. The plan adds 20 cells, the dead-logic sweep
+# can remove at most the six gates that fed the two moved pins, no start cell
+# moves, and about 56 nets are routed again (20 new nets, 23 release nets that
+# gain a load, those of the removed gates and the three box-edge nets), with
+# as many again for neighbours that the router may take up.
 [[goal]]
 figure = "cells_added"
-max = 54
+max = 20
 
 [[goal]]
 figure = "cells_removed"
-max = 30
+max = 6
 
 [[goal]]
 figure = "cells_moved"
@@ -59,7 +61,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 54
+max = 112
 
 [[inserted]]
 hold = { scan_en = 0 }

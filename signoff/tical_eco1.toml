@@ -45,8 +45,10 @@ except = ["u_packet/_2729_", "u_packet/_2730_", "u_packet/_3031_", "u_packet/_30
 # sign-off counts no fill cells. The plan adds 20 cells, the dead-logic sweep
 # can remove at most the six gates that fed the two moved pins, no start cell
 # moves, and about 56 nets are routed again (20 new nets, 23 release nets that
-# gain a load, those of the removed gates and the three box-edge nets), with
-# as many again for neighbours that the router may take up.
+# gain a load, those of the removed gates and the three box-edge nets). The
+# router also takes up neighbours: the first layout of the ECO, from a plan of
+# 27 such nets, rerouted 102, so the bound allows 2.8 neighbours a net.
+# That first layout failed equivalence and was replaced (runs/release-1.1.rst).
 [[goal]]
 figure = "cells_added"
 max = 20
@@ -61,7 +63,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 112
+max = 213
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -339,6 +339,41 @@ without ``cfg_ready``, on the SS model in place of the FF one, and on a func
 SS view with a ``source`` line or without one ``set_input_delay``. It was run
 on the views of run ``v3b``, not again on those of the closing run.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO: FIT resets to pairs 2 to
+117 (specification, Regression). Its views come from ``make views
+VARIANT=eco1`` on the ECO's final database of run ``rel11``
+(runs/release-1.1.rst), and views-check passed on them. A top that
+integrates 1.0 takes 1.1 without a change of floorplan, supply or clocks.
+
+===================== =============================== ===============================
+item                  release 1.0                     release 1.1
+===================== =============================== ===============================
+ports, pins, outline  21 ports, pins on M4 and M5     the same (frozen check: ports,
+                                                      pins, pin order, outline)
+FIT reset value       0x00007D02 (pairs 2 to 125)     0x00007502 (pairs 2 to 117)
+other registers       as the interface specification  the same
+cells                 99,989 placed                   20 added, 6 removed
+clock tree            see Clocks                      the same cells, places and sinks
+func setup / hold, SS 14.4 / 12.3 ps                  14.4 / 14.0 ps
+func setup / hold, FF 343.3 / 7.3 ps                  343.3 / 7.7 ps
+shift setup / hold    439.0 / 17.5 ps (SS),           438.6 / 17.5 ps (SS),
+                      612.5 / 8.0 ps (FF)             611.9 / 8.0 ps (FF)
+model arcs against    4.44 ps (SS), 2.06 ps (FF)      4.44 ps (SS), 2.06 ps (FF)
+the block's paths
+supply pins in the    plain inputs                    ``pg_pin`` with ``pg_type``
+timing models                                         and a ``voltage_map``
+===================== =============================== ===============================
+
+The slack figures are those that views-check reads from each SDC view on
+``tical.v`` and its SPEF. The LEF is byte-identical to release 1.0's. Of the
+1,464 arc tables of each model, 50 at SS and 45 at FF moved by more than
+1 ps, at most 9.6 ps at SS, all of them setup arcs of ``cfg_data`` against
+``fab_clk``: the ECO's new gates decode the request word for the KMAX
+register, inside the 2 ns budget of that port.
+
 Input conditions for convergent estimates
 -----------------------------------------
 

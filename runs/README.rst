@@ -123,6 +123,15 @@ ecox       the closing run's      ECO trial +14.38    0            +9.82  n/a   
                                                                                           24.5 min, 35.7 GB;
                                                                                           round 2 nothing to
                                                                                           repair
+eco1dev    patched RTL of a835b9e ECO 1     +14.39    0            +7.66  n/a      0      first plan, 6 cells,
+           (unproved plan)        layout,                                                 102 nets; equiv FAIL
+                                  signoff                                                 on reg_kmax[3]
+rel11      3056386                every     as        as           +7.3   0        0      byte-identical to the
+                                  release   release   release                             release run; tical
+                                  stage     run       run                                 SIGNOFF PASS again
+rel11      patched RTL, proved    ECO 1     +14.39    0            +7.66  n/a      0      20 added, 6 removed,
+           plan (c541f9f)         layout,                                                 132 nets; tical_eco1
+                                  signoff                                                 SIGNOFF PASS
 ========== ====================== ========= ========= ============ ====== ======== ====== ======================
 
 Hold is not judged before the clock tree. After the tree, WNS and hold are
@@ -163,3 +172,9 @@ Records:
   ``merge``, the regression on the FFT's multiplier modules, the cause of the DRT-1231
   stops, trial ``ecox`` of the incremental ECO route, and the FFT units east
   of their column.
+* 2026-12-26-eco1-reset-range.rst: the quarter-rate sweep of KMAX 116 to 125
+  and the share rules, and the choice of the reset range of release 1.1.
+* 2026-12-26-eco1-layout.rst: run ``eco1dev``, the first ECO layout, its
+  failed equivalence on ``reg_kmax[3]`` and the proved plan.
+* release-1.1.rst: run ``rel11``, both releases' sign-off, the ECO against
+  release 1.0, and the views of 1.1.

@@ -1,0 +1,132 @@
+Release 1.1
+===========
+
+Release 1.1 of ``tical`` is release 1.0 with one functional ECO: FIT resets
+to pairs 2 to 117 (0x00007502) where it reset to pairs 2 to 125
+(specification, Regression). At the reset configuration every single tone
+within 8 bins of a quarter of the sample rate now gives quiet windows, where
+release 1.0 posted up to 151.8 fs of false skew (runs/2026-12-26-eco1-reset-range.rst).
+The release is the final database of level ``tical_eco1`` of run ``rel11``.
+
+Run rel11
+---------
+
+* A clean clone of 3056386 with an empty build folder built the release
+  stages with ``make finish`` at 8 threads. Its placed, routed and final
+  databases and its final netlist are byte-identical to those of the release
+  run of 1.0; the GDS differs only in its dates.
+* The commits up to b860484 were then pulled in, and ``make signoff`` ran
+  once. It signed off release 1.0 again, then built the ECO and signed it
+  off. Five more commits were pulled in while it ran: 9f9509a, 1695997,
+  40f5fe3 and c541f9f while it signed off release 1.0, before the ECO's
+  synthesis started, and 49b3150 during the ECO's layout stage, before its
+  sign-off read its settings. None of them touches a release 1.0 stage. They bring the views'
+  supply pins, the bank order check's bench, the frozen table's except list,
+  the proved plan of ``eco/cones.py`` (runs/2026-12-26-eco1-layout.rst), and
+  the level's record with the bound on rerouted nets.
+* The level's record in runs/signoff.csv was written by the dev sign-off of
+  the first ECO layout (6 cells, failed equivalence). The figures of
+  ``rel11`` lie within 0.05% of it, and the record check passed on them.
+
+Verdicts
+--------
+
+``make signoff`` of ``rel11``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tical: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 203 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tical_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   BANK ORDER PASS: spectrum_bank_order held in every frame of 12 bench runs
+   STAGE PASS: all 106 stages within 70% to 100% of 941.0 ps (lowest u_fft/u_tw2/real_rows 73.9%, highest u_fft/u_split/pair_data 97.0%)
+   CLOCK PASS: SS PASS: worst clock slew 65.7 ps at clkbuf_sram_6/Y (limit 75 ps), ...; FF PASS: worst clock slew 49.1 ps at u_regress/u_gate/u_icg/CLK (limit 75 ps), ...
+   make signoff-eco1: every check passed
+   make signoff: every check passed
+
+``signoff run signoff/tical_eco1.toml --release -j 4`` on the same database:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 133 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tical_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 is signed off at the requirements' targets.
+
+The own checks ran on both layouts: the four-state run on RTL and netlist
+(the patched ones for the ECO), scan shift through all 16 chains and its
+self-test, spectrum bank order (the patched bench, 12 runs), control
+fanout, SLVT share, the stage report, the clock report at SS and FF and the
+floorplan check.
+
+The ECO against release 1.0
+---------------------------
+
+================================ ===================== =====================
+figure                           release 1.0           release 1.1
+================================ ===================== =====================
+cells added                                            20 (at most 20)
+cells removed                                          6 (at most 6)
+cells resized, moved                                   0, 0 (at most 0 moved)
+nets rerouted                                          132 (at most 213)
+placed standard cells            99,989                100,003
+setup slack, func SS             +14.41 ps             +14.39 ps
+hold slack, func FF              +7.33 ps              +7.66 ps
+hold slack, func SS              +12.27 ps             +13.98 ps
+static IR drop                   2.30% (16.1 mV)       2.30% (16.1 mV)
+power on the workload            78.64 mW              78.64 mW
+clock skew, port skew            85.8 ps, 26.7 ps      85.7 ps, 26.4 ps
+mutants, coverage                27/30, 19/20;         27/30, 19/20;
+                                 98.96%, 98.18%        98.96%, 98.18%
+================================ ===================== =====================
+
+The frozen check kept ports, pin shapes, pin order, outline, the clock tree
+and the placement of every start cell but the six removed gates, which its
+except list names. The netlist, logic and base layers change, and the table
+says why (signoff/tical_eco1.toml).
+
+The ECO stage
+-------------
+
+``eco/cones.py`` found two register inputs whose function changed, bit 3 of
+``reg_kmax`` and of ``cfg_kmax``, and planned 20 cells, 7 of them inverters
+at proved complement matches. ``eco/eco1.tcl`` removed the fillers, added
+the cells, moved the two D pins, swept the six gates that then drove
+nothing, placed the new cells with every other cell locked, and routed the
+50 changed nets and the 3 box-edge nets incrementally:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 315.
+   [INFO DRT-0199]   Number of violations = 97.
+   [INFO DRT-0199]   Number of violations = 89.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:34:05, elapsed time = 00:21:28, memory = 32875.43 (MB), peak = 35260.22 (MB)
+
+It then refilled the gaps and wrote ``6_1_fill.odb``, from which the flow's
+final report and GDS steps wrote the ECO's final database and GDS. On the
+placement estimate the new paths had at least 30.8 ps of hold and 395 ps of
+setup slack.
+
+Views
+-----
+
+``make views VARIANT=eco1`` on the ECO's final database built the 11 views
+and views-check passed (doc/integration.rst, Release 1.1). The LEF is
+byte-identical to release 1.0's, and both models now declare VDD and VSS as
+power and ground pins. ``make views-check-selftest`` on the dev run's ECO
+views failed the supply check on a model with plain supply pins, as it
+must.
+
+Not run
+-------
+
+* The 1.1 views' self-test ran on the first ECO layout's views (dev run), not
+  on those of ``rel11``.
+* No top-level trial (``make views-top``) on the 1.1 views.
+* The ECO trial target (``make eco-trial``) was not run on ``rel11``.

@@ -840,3 +840,15 @@ the control fanout report asked for, and merged the two copy modules into
 ``tical_copies``. From the freeze on, coverage runs in CI, and every RTL change
 needs a reason from a report, a review or a failing test, given in its commit
 and in the run records.
+
+Release 1.1 is release 1.0 with one functional ECO, the reset fit range
+above. Its RTL is the frozen RTL with ``eco/eco1.patch`` applied to a copy,
+which also carries the model, case, model test and bench changes, so
+``rtl/`` and the tests in the checkout stay those of release 1.0 and its
+database is rebuilt exactly. The ECO's sign-off level ``tical_eco1`` starts
+its frozen table from release 1.0's final database. The table keeps the
+ports, pin shapes, pin order, outline, clock tree and the placement of every
+start cell but the six gates that fed the two changed register inputs, which
+are removed and named as exceptions. It leaves out the netlist and its
+logic, because those two inputs get 20 new gates, and the base layers,
+because the fill gives way around the new and removed gates.

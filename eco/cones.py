@@ -1,26 +1,11 @@
-"""Functional patch between two syntheses of the same hierarchy.
-
-No tool computes a functional patch, so this script finds one. Each module
-whose text differs is simulated in both netlists on the same random values
-of its state-cell outputs, input ports and submodule outputs. A state-cell
-input, submodule input or output port whose values differ has changed. Its
-new fan-in cone is copied from the patched netlist down to the first nets
-whose values match a release net, and written as a Tcl plan for the layout
-stage. Random simulation proposes each match at the cut, and z3 proves it on
-the two cones before it is taken, since a wide decode can agree with another
-net on every random vector. A match that is not proved within the time limit
-is not taken, and the cone is copied further down.
-
-    python3 eco/cones.py RELEASE.v PATCHED.v PLAN.tcl --liberty DIR [--prefix eco1]
-"""
 import argparse
-import subprocess
 import collections
-import itertools
 import gzip
+import itertools
 import os
 import random
 import re
+import subprocess
 import sys
 
 STATE = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
@@ -310,8 +295,10 @@ def cone_definitions(netlist, net, tag, leaves, lines):
     return done[net]
 
 
+# A wide decode and its complement read almost constant on random vectors, so
+# two different nets can agree on every vector. A match is taken only when z3
+# proves it on both cones, and one that is not proved in time is not taken.
 def proved_equal(patched, patched_net, release, release_net, inverted=False):
-    """True when z3 shows the two nets equal (or complementary) for every leaf value."""
     leaves, lines = set(), []
     left = cone_definitions(patched, patched_net, "patched", leaves, lines)
     right = cone_definitions(release, release_net, "release", leaves, lines)
@@ -446,7 +433,8 @@ def tcl_ref(reference, path, module):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="Plan of the cells whose function changed between two syntheses, as Tcl for the layout stage")
     parser.add_argument("release")
     parser.add_argument("patched")
     parser.add_argument("plan")

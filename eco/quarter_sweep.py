@@ -1,25 +1,3 @@
-"""Single-tone sweep near a quarter of the sample rate, for the first ECO.
-
-Each tone (bin, phase) runs through the frame model for one window of 16 and
-one of 128 frames from a fresh estimator (held results zero). The window's
-sums are kept, so that every candidate rule is judged on the same sums:
-
-* the reset fit range with another KMAX (pairs 2 to KMAX), and
-* pairs 2 to 125 and 2 to 117 with a stricter share rule (c S0 < PT held,
-  for c of 4 and 2 in place of 8).
-
-False skew is the posted skew reading minus the injected skew, in fs. A
-quiet window posts nothing and counts as held. The report gives, for each
-candidate and window, the worst |false skew| over posted tones within 8 bins
-of a quarter of the sample rate (bins 120 to 136), over tones 8 to 10 bins
-from it (bins 118 to 120 and 136 to 138) and over tones 10 to 12 bins from it
-(bins 116 to 118 and 138 to 140), with the tone that gives each.
-
-    python3 eco/quarter_sweep.py --model DIR [--out FILE] [--jobs N]
-
-DIR holds the frame model (tical_model.py, signals.py); the release's model/
-or the ECO's patched copy. The run is deterministic.
-"""
 import argparse
 import importlib
 import math
@@ -99,8 +77,9 @@ def zones(hundredths):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--model", required=True)
+    parser = argparse.ArgumentParser(
+        description="Single tones near a quarter of the sample rate, judged on the same window sums for each candidate")
+    parser.add_argument("--model", required=True, help="folder with tical_model.py and signals.py")
     parser.add_argument("--out")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()

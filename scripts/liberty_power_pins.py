@@ -1,12 +1,3 @@
-"""Declares the supplies of a written timing model as power and ground pins.
-
-write_timing_model gives VDD and VSS as plain input pins. This rewrites each
-as a pg_pin with its pg_type, adds a voltage_map for both at the library's
-nominal voltage, and with --check only tests that a model has them so.
-
-    python3 scripts/liberty_power_pins.py MODEL.lib
-    python3 scripts/liberty_power_pins.py --check MODEL.lib
-"""
 import argparse
 import re
 import sys
@@ -18,6 +9,7 @@ def plain_pin(name):
     return re.compile(r'^(\s*)pin\("%s"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}\n' % name, re.M)
 
 
+# write_timing_model gives VDD and VSS as plain input pins.
 def rewrite(text):
     voltage = re.search(r"^\s*nom_voltage\s*:\s*([0-9.]+);", text, re.M)
     if not voltage:
@@ -46,7 +38,7 @@ def problems(text):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="VDD and VSS of a timing model as pg_pins, or --check that they are")
     parser.add_argument("model")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()

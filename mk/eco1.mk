@@ -2,12 +2,11 @@
 # The patch changes a copy of the sources. Its RTL is synthesized as variant
 # eco1 with the release's flow, cones.py finds the cells that differ, and
 # eco/eco1.tcl puts them into the release's final database. Copies and the
-# plan are rewritten only when their content changes, so a new checkout does
-# not start the stages again.
+# plan are rewritten only when their content changes, so that a second make
+# in the same checkout does not start the synthesis or the layout again.
 ECO1_SRC := build/eco1/src
 ECO1_WORK := $(CURDIR)/build/flow/eco1
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/tical/base
-ECO1_LOGS := $(ECO1_WORK)/logs/asap7/tical/base
 RELEASE_RESULTS := $(CURDIR)/build/flow/base/results/asap7/tical/base
 ECO1_PLAN := $(CURDIR)/build/eco1/plan.tcl
 ECO1_CHECKS := $(CURDIR)/build/checks_eco1

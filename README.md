@@ -182,7 +182,8 @@ its sign-off at `-j 4` and 25 minutes for its own checks.
 CI (`.ci/run`) was rehearsed at 1ab84b5 and again at 2beda0f on a clean
 clone with an empty HOME and a plain system PATH: it passed in 19.0 and 19.6
 minutes, of which the ECO level's model tests, lock, design and bench took
-about 2. The commits after 2beda0f change documents and a comment.
+about 2. The commits after 2beda0f change documents, and a comment and an
+unused variable in `mk/eco1.mk`.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

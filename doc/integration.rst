@@ -372,7 +372,10 @@ The slack figures are those that views-check reads from each SDC view on
 1,464 arc tables of each model, 50 at SS and 45 at FF moved by more than
 1 ps, at most 9.6 ps at SS, all of them setup arcs of ``cfg_data`` against
 ``fab_clk``: the ECO's new gates decode the request word for the KMAX
-register, inside the 2 ns budget of that port.
+register, inside the 2 ns budget of that port. The top-level trial on the
+1.1 views passed (``make views-top VARIANT=eco1``: worst setup 268.6 ps,
+hold 53.6 ps, and -15.6 ps with the clock-tree spread taken off), so the
+16 ps hold margin above still serves.
 
 Input conditions for convergent estimates
 -----------------------------------------

@@ -119,14 +119,16 @@ Views
 ``make views VARIANT=eco1`` on the ECO's final database built the 11 views
 and views-check passed (doc/integration.rst, Release 1.1). The LEF is
 byte-identical to release 1.0's, and both models now declare VDD and VSS as
-power and ground pins. ``make views-check-selftest`` on the dev run's ECO
-views failed the supply check on a model with plain supply pins, as it
-must.
+power and ground pins. ``make views-check-selftest VARIANT=eco1`` on these
+views passed: the read-back failed on each bad copy, and the supply check
+failed on a model with plain supply pins. ``make views-top VARIANT=eco1``
+placed four instances from these views and timed them in one session:
+
+.. code-block:: text
+
+   VIEWS TOP PASS: 4 instances placed, 373 of 373 block pins in tical.lef, 496 reg clk to q, 964 setup, 956 hold arcs, 2912 model pins timed, worst setup 268.6 ps, hold 53.6 ps (172.3 ps and -15.6 ps less the clock-tree spread)
 
 Not run
 -------
 
-* The 1.1 views' self-test ran on the first ECO layout's views (dev run), not
-  on those of ``rel11``.
-* No top-level trial (``make views-top``) on the 1.1 views.
 * The ECO trial target (``make eco-trial``) was not run on ``rel11``.

@@ -139,7 +139,8 @@ Open, and weaknesses found:
   clock checks pass.
 - A top that times the block from its models with ideal clocks must keep
   16 ps of hold margin at the block's inputs (doc/integration.rst,
-  top-level trial); the trial was not repeated on the 1.1 views.
+  top-level trial); on the 1.1 views the trial reads -15.6 ps with the
+  clock-tree spread taken off.
 - `FFT_WIDTH` stays 2, with the outline sized and frozen for it.
 
 ## Tools and commands

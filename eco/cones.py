@@ -54,6 +54,11 @@ def python_expression(function):
     return re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
 
 
+def apply_function(function, v):
+    """A Liberty function on the values (ints or terms) of its input pins in v."""
+    return eval(python_expression(function), {}, {"v": v})
+
+
 # NETLIST
 
 def bit_names(expression, widths):
@@ -172,34 +177,39 @@ class Netlist:
         identity = self.leaf.get(net, f"net:{net}")
         return random.Random(identity).getrandbits(VECTORS)
 
-    def value(self, net):
+    def evaluate(self, net, cache, leaf, gate):
+        """Fills cache over the cone of net: leaf gives each undriven net, gate each cell output."""
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.values:
+            if current in cache:
                 stack.pop()
             elif current in self.alias:
                 target = self.alias[current]
-                if target in self.values:
-                    self.values[current] = self.values[target]
+                if target in cache:
+                    cache[current] = cache[target]
                     stack.pop()
                 else:
                     stack.append(target)
             elif current not in self.driver:
-                self.values[current] = self.leaf_value(current)
+                cache[current] = leaf(current)
                 stack.pop()
             else:
                 instance, out_pin = self.driver[current]
                 cell_type, pins = self.module.cells[instance]
                 inputs = {pin: bits[0] for pin, bits in pins.items() if pin not in self.functions[cell_type]}
-                missing = [bit for bit in inputs.values() if bit not in self.values]
+                missing = [bit for bit in inputs.values() if bit not in cache]
                 if missing:
                     stack += missing
                     continue
-                v = {pin: self.values[bit] for pin, bit in inputs.items()}
-                self.values[current] = eval(python_expression(self.functions[cell_type][out_pin])) & MASK
+                v = {pin: cache[bit] for pin, bit in inputs.items()}
+                cache[current] = gate(current, self.functions[cell_type][out_pin], v)
                 stack.pop()
-        return self.values[net]
+        return cache[net]
+
+    def value(self, net):
+        return self.evaluate(net, self.values, self.leaf_value,
+                             lambda current, function, v: apply_function(function, v) & MASK)
 
     def sinks(self):
         """Inputs of state cells and submodules, and output ports, with their nets."""
@@ -254,45 +264,19 @@ class Term:
 
 def cone_definitions(netlist, net, tag, leaves, lines):
     """Defines every net of the cone of net as tag|name, and returns its symbol."""
-    done = {}
-    stack = [net]
-    while stack:
-        current = stack[-1]
-        if current in done:
-            stack.pop()
-            continue
-        if current in netlist.alias:
-            target = netlist.alias[current]
-            if target not in done:
-                stack.append(target)
-                continue
-            done[current] = done[target]
-            stack.pop()
-            continue
+    def leaf(current):
         if current.startswith("const:"):
-            done[current] = "true" if current.endswith("1") else "false"
-            stack.pop()
-            continue
-        if current not in netlist.driver:
-            identity = netlist.leaf.get(current, f"net:{current}")
-            leaves.add(identity)
-            done[current] = f"|{identity}|"
-            stack.pop()
-            continue
-        instance, out_pin = netlist.driver[current]
-        cell_type, pins = netlist.module.cells[instance]
-        inputs = {pin: bits[0] for pin, bits in pins.items() if pin not in netlist.functions[cell_type]}
-        missing = [bit for bit in inputs.values() if bit not in done]
-        if missing:
-            stack += missing
-            continue
-        v = {pin: Term(done[bit]) for pin, bit in inputs.items()}
+            return Term("true" if current.endswith("1") else "false")
+        identity = netlist.leaf.get(current, f"net:{current}")
+        leaves.add(identity)
+        return Term(f"|{identity}|")
+
+    def gate(current, function, v):
         symbol = f"|{tag}:{current}|"
-        term = eval(python_expression(netlist.functions[cell_type][out_pin]))
-        lines.append(f"(define-fun {symbol} () Bool {term.text})")
-        done[current] = symbol
-        stack.pop()
-    return done[net]
+        lines.append(f"(define-fun {symbol} () Bool {apply_function(function, v).text})")
+        return Term(symbol)
+
+    return netlist.evaluate(net, {}, leaf, gate).text
 
 
 # A wide decode and its complement read almost constant on random vectors, so

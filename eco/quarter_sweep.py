@@ -46,18 +46,18 @@ def judge(task):
     sums = window_sums(tone_bin, phase, window)
     injected = (math.pi / 2) * SKEW * signals.SAMPLE_RATE
     injected_fs = skew_fs(injected * 2 ** model.RESULT_FRACTION)
-    rows = []
+    fits = {}
     for kmax in KMAX_CANDIDATES:
         m = model.moments(sums, KMIN, kmax)
-        s = model.solve(m, model.Results())
-        rows.append((f"KMAX {kmax}", s.posted, skew_fs(s.b1) - injected_fs if s.posted else 0.0,
-                     m.S0 / m.PT if m.PT else 0.0))
+        fits[kmax] = (m, model.solve(m, model.Results()))
+
+    def row(name, m, s, posted):
+        return name, posted, skew_fs(s.b1) - injected_fs if posted else 0.0, m.S0 / m.PT if m.PT else 0.0
+
+    rows = [row(f"KMAX {kmax}", m, s, s.posted) for kmax, (m, s) in fits.items()]
     for kmax, c in SHARE_CANDIDATES:
-        m = model.moments(sums, KMIN, kmax)
-        s = model.solve(m, model.Results())
-        posted = s.posted and not c * m.S0 < m.PT
-        rows.append((f"{kmax}, 1/{c}", posted, skew_fs(s.b1) - injected_fs if posted else 0.0,
-                     m.S0 / m.PT if m.PT else 0.0))
+        m, s = fits[kmax]
+        rows.append(row(f"{kmax}, 1/{c}", m, s, s.posted and not c * m.S0 < m.PT))
     return window, hundredths, phase_index, rows
 
 

@@ -62,7 +62,8 @@ The own checks ran on both layouts: the four-state run on RTL and netlist
 (the patched ones for the ECO), scan shift through all 16 chains and its
 self-test, spectrum bank order (the patched bench, 12 runs), control
 fanout, SLVT share, the stage report, the clock report at SS and FF and the
-floorplan check.
+floorplan check. The stage, clock and fanout reports of the ECO's layout are
+in runs/reports/ (``eco1_*.txt``).
 
 The ECO against release 1.0
 ---------------------------

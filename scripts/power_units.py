@@ -259,6 +259,11 @@ class Design:
         return "-"
 
 
+def domain_of(domain):
+    """A clock-gate domain, with the index of a generate loop written as [*]."""
+    return re.sub(r"\[\d+\]", "[*]", domain)
+
+
 def own_hierarchy(name):
     if "/" in name and name.startswith("u_"):
         return name.rsplit("/", 1)[0]
@@ -341,7 +346,10 @@ def main():
         else:
             row_of[name] = ("unassigned", path)
     for name, (clock, domain) in network.items():
-        row_of[name] = ("clock network", domain)
+        # A gate belongs to the domain that it opens.
+        if CLOCK_GATE_MASTER.match(cells[name]["master"]):
+            domain = f"{clock}: {name}"
+        row_of[name] = ("clock network", domain_of(domain))
     for name in cells:
         if kind[name] == "macro":
             row_of[name] = ("SRAM macros", name)
@@ -430,7 +438,7 @@ def main():
     say()
     say("POWER AND AREA BY UNIT (mW at the sign-off power corner; the SRAM rows include the level's "
         f"{adder_each:.2f} mW a macro)")
-    say(f"{'unit':<16} {'group':<40} {'mW':>8} {'share':>7} {'cells':>7} {'area um2':>9} {'flops':>6}")
+    say(f"{'unit':<16} {'group':<52} {'mW':>8} {'share':>7} {'cells':>7} {'area um2':>9} {'flops':>6}")
     units = collections.OrderedDict()
     for (unit, group), row in rows.items():
         units.setdefault(unit, []).append((group, row))
@@ -447,13 +455,13 @@ def main():
             unit_cells += row["cells"]
             unit_area += row["area"]
             unit_flops += row["registers"]
-            say(f"{unit:<16} {group[:40]:<40} {value:8.3f} {percent(value, grand):6.2f}% "
+            say(f"{unit:<16} {group[:52]:<52} {value:8.3f} {percent(value, grand):6.2f}% "
                 f"{row['cells']:7d} {row['area']:9.1f} {row['registers']:6d}")
         unit_totals[unit] = (unit_power, unit_cells, unit_area, unit_flops)
-        say(f"{unit:<16} {'(unit total)':<40} {unit_power:8.3f} {percent(unit_power, grand):6.2f}% "
+        say(f"{unit:<16} {'(unit total)':<52} {unit_power:8.3f} {percent(unit_power, grand):6.2f}% "
             f"{unit_cells:7d} {unit_area:9.1f} {unit_flops:6d}")
         say()
-    say(f"{'all':<16} {'':<40} {grand:8.3f} {100.0:6.2f}% {placed:7d}")
+    say(f"{'all':<16} {'':<52} {grand:8.3f} {100.0:6.2f}% {placed:7d}")
 
     say()
     say("CELLS BESIDE THE SPECIFICATION'S PLANNED SIZES (specification, Units)")
@@ -491,9 +499,6 @@ def main():
     # the tree below it; gates made by one generate loop are summed as one
     # domain, their index written as [*].
     clock_period = {"clk": figures["period_clk_ns"], "fab_clk": figures["period_fab_clk_ns"]}
-
-    def domain_of(domain):
-        return re.sub(r"\[\d+\]", "[*]", domain)
 
     def gate_of(domain):
         return domain.split(": ", 1)[1] if not domain.endswith(": ungated") else None

@@ -87,6 +87,29 @@ total           78.6     internal 55.1, switching 10.4, leakage 1.2
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
 
+For supply planning, the same figure by unit, from ``make power-units`` on
+release 1.1's final database and sign-off of run ``rel11b``
+(runs/reports/power_units.txt). Each SRAM row holds its Liberty power and the
+1.5 mW added for it.
+
+=================================== ======= ====== ===========================
+unit                                mW      share  where (floorplan)
+=================================== ======= ====== ===========================
+FFT delay RAMs (2)                  14.14   18.0%  FFT region, beside BF1, BF2
+accumulator RAMs (2)                14.69   18.7%  accumulator region
+capture banks (2)                   8.98    11.4%  capture column
+spectrum banks (2)                  8.98    11.4%  spectrum column
+FFT logic                           18.29   23.3%  FFT region
+clock network                       9.72    12.4%  whole block; ``clk`` 9.62
+regression                          1.42    1.8%   east strip
+accumulator logic                   1.10    1.4%   accumulator region
+capture, spectrum buffer, packets   1.32    1.7%   west channel, north strip
+=================================== ======= ====== ===========================
+
+The SRAM figures are estimates from typical-only views whose clock pins cost
+the same energy with the enables low; the specification's section Power
+gives the plan to lower them in release 1.2.
+
 Clocks
 ------
 

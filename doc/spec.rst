@@ -35,6 +35,11 @@ packets         ``tical_packet``  packet decode, registers, status packets,
                                   clock crossings
 =============== ================= ==================================================
 
+The planned sizes, from the plan's estimates before the first synthesis, are
+4,000 cells for capture, spectrum buffer and packets together, 31,000 for the
+FFT, 12,000 for the accumulator and 6,000 for the regression, about 53,000 in
+all. The section Power gives the measured sizes beside them.
+
 SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only
 through the wrappers ``tical_ram_capture``, ``tical_ram_delay``,
 ``tical_ram_spectrum``, ``tical_ram_acc``, ``tical_clock_gate``, ``tical_sync``
@@ -829,6 +834,45 @@ rail's on a 50 um grid and the two rails interleaved from (25, 25) um, and each
 bump feeds the two or three M9 straps of its rail under it. Static IR drop
 stays under 3% on each rail at the workload's power with 1.5 mW added for each
 SRAM.
+
+Power
+-----
+
+Sign-off's power figure is taken on the workload (test ``workload`` of the
+testbench: continuous input, one frame every 256 cycles, four windows of 16
+frames) on the final netlist with extracted parasitics, at TT, with 1.5 mW
+added for each SRAM. ``make power-units`` splits it by unit, group, SRAM
+instance and clock-gate domain, with each unit's cells and area, what each
+SRAM's Liberty model charges, and each unit's register clock and data
+activity. For release 1.1 (run ``rel11b``) it is 78.64 mW:
+
+==================================== ======= ====== ========= ==========
+part                                 mW      share  cells     planned
+==================================== ======= ====== ========= ==========
+SRAM macros (8)                      46.79   59.5%
+FFT                                  18.29   23.3%  57,072    31,000
+clock network                        9.72    12.4%  1,686
+regression                           1.42    1.8%   21,148    6,000
+accumulator                          1.10    1.4%   12,345    12,000
+capture, spectrum buffer, packets    1.32    1.7%   7,726     4,000
+==================================== ======= ====== ========= ==========
+
+The SRAMs' clock pins alone take 33.69 mW (42.8%): their models charge
+2.69 pJ a cycle for each clock pin whatever the enables, and every SRAM clock
+pulses in every cycle while the enables are high in 11% to 50% of cycles.
+Of the registers' 10.68 mW internal power, 8.05 mW is clock pulses that leave
+the value unchanged.
+
+Release 1.2 is planned as a power recovery inside the released abstract (the
+same LEF). Its target is a sign-off power of at most 60.0 mW on the same
+workload, from gating each SRAM clock pin by its enable (19.7 mW under the
+models). Circular buffers for the flop delay lines of BF3 to BF5, clock gates
+on the enable registers and a lighter clock trunk are further candidates,
+not counted in the target until a trial measures them. The measurement, the
+ranked candidates with their costs, their risk to each target and their
+verification, and how the repository carries releases 1.0 and 1.1 once the
+sources move on, are in the run record of 2026-12-27 on power by unit
+(runs/2026-12-27-power-by-unit.rst).
 
 RTL freeze
 ----------

@@ -399,3 +399,89 @@ The review of the change gave these findings:
   the bin and gives the bound (2.5 bins from pair 117).
 * Remark: the test that only ``quarter_reset`` runs at the reset range stays,
   since no second case was added.
+
+Findings on the release 1.2 power plan
+--------------------------------------
+
+The power-recovery plan for release 1.2 (run record of 2026-12-27, power by
+unit) was read by one reviewer who had only the requirements, the
+specification, the plan and the power report. No RTL has changed yet, so
+each row is covered by the plan as it now stands and by the checks that
+release 1.2 must add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The 60.0 mW target is met by gating the SRAM clocks alone (78.64 to
+       about 59.1 mW), which removes only clock-pin charge of the SRAM
+       models. By the requirements' 1.5 mW an SRAM, the block's estimated
+       power (31.85 mW of logic and clock plus 12.0 mW) does not fall.
+     - serious
+     - A second target, logic and clock at most 28.5 mW from 31.85 mW, from
+       candidates 2 and 3. Candidate 1's saving is stated as the models'.
+     - the plan's Proposed target; ``make power-units`` gives both figures
+   * - The flow takes every SRAM clock pin off its net before the tree and
+       feeds it from the nearest register leaf's net. With a gate in each
+       wrapper that step ties the pins back to the ungated tree, and all 12
+       pins pulse in every cycle again (78.74 mW).
+     - serious
+     - The step puts the leaf buffer in front of each gate and leaves the
+       pin on the gate's output. A check fails where an SRAM clock pin is
+       not driven by its own gate.
+     - candidate 1's cost in the plan; the SRAM clock domains of
+       ``make power-units``
+   * - The FFT delay RAMs access one row every second front-gate pulse, so
+       their enables pulse in 0.473 of cycles while ``ren`` is high in 0.501.
+       An assertion that the gated clock pulses in every cycle with the
+       enable high would fire in about 530 workload cycles, and the saving
+       there is 5.41 mW, not 5.10.
+     - moderate
+     - The assertion compares the gated clock with the parent clock and the
+       enable together. The saving is given as 5.10 to 5.41 mW.
+     - candidate 1's verification in the plan
+   * - A mutant that holds one new gate's enable high changes power only
+       (up to 2.86 mW) and passes every data check of the bench.
+     - moderate
+     - An assertion in each RAM wrapper, left out of synthesis, so that the
+       sign-off bench's RTL runs see it.
+     - candidate 1's verification in the plan
+   * - The spectrum bank order check samples the bank pins on the bank's own
+       clock pin. Gated by ``ce``, a dropped enable and a skipped word
+       leave no edge, so a skipped read passes.
+     - moderate
+     - The probe samples the pins on every edge of the bench's ``clk``.
+     - candidate 1's verification in the plan
+   * - Candidate 2's 32-to-1 read multiplexer with a binary pointer puts 512
+       select pins on one pointer bit, against the fanout limit of 48.
+     - moderate
+     - A one-hot rotating read pointer with an AND-OR multiplexer, 32 sinks
+       a bit. Fanout is listed among candidate 2's risks.
+     - candidate 2's cost in the plan
+   * - Candidate 3's tree share was given as 1.4 mW; the groups' own tree
+       figures give 1.16 mW. The accumulator RAMs' read duty rises with the
+       window (0.452 at 128 frames), against "the SRAM duties per frame are
+       as they are".
+     - minor
+     - Candidate 3's ceiling is 2.2 mW, counted as 1.0 mW. The window's
+       effect is listed among the plan's weaknesses.
+     - the plan's candidate 3 and weaknesses
+   * - Once release 1.2's limits change the lock, ``make signoff`` of the
+       old commit fails its lock item, and nothing compares a rebuild's
+       tools with the recorded ones. Tags do not land, only the main line.
+     - moderate
+     - Each release record holds the full commit, the tool versions and a
+       hash of each limits file. A rebuild is judged against its own
+       commit's limits and reported as not exact when the tools differ.
+     - the plan's How the repository carries releases
+   * - Release 1.2 is a new implementation with no [frozen] table, so "keeps
+       the LEF" is claimed for every candidate and checked for none.
+     - moderate
+     - Release 1.2's sign-off level gets a [frozen] table of ports, pin
+       shapes, pin order and outline, started from release 1.1's final
+       database as its recorded commit rebuilds it.
+     - the plan's How the repository carries releases

@@ -864,14 +864,15 @@ Of the registers' 10.68 mW internal power, 8.05 mW is clock pulses that leave
 the value unchanged.
 
 Release 1.2 is planned as a power recovery inside the released abstract (the
-same LEF). Its target is a sign-off power of at most 60.0 mW on the same
-workload, from gating each SRAM clock pin by its enable (19.7 mW under the
-models). Circular buffers for the flop delay lines of BF3 to BF5, clock gates
-on the enable registers and a lighter clock trunk are further candidates,
-not counted in the target until a trial measures them. The measurement, the
-ranked candidates with their costs, their risk to each target and their
-verification, and how the repository carries releases 1.0 and 1.1 once the
-sources move on, are in the run record of 2026-12-27 on power by unit
+same LEF). Its targets are a sign-off power of at most 60.0 mW on the same
+workload, from gating each SRAM clock pin by its enable (19.7 to 20.0 mW
+under the models), and at most 28.5 mW for the logic and clock without the
+SRAMs (31.85 mW now), from circular buffers for the flop delay lines of BF3 to
+BF5 and clock gates on the enable registers. A lighter clock trunk is a
+further candidate. The measurement, the ranked candidates with their costs,
+their risk to each target and their verification, the design review's
+findings on them, and how the repository carries releases 1.0 and 1.1 once
+the sources move on, are in the run record of 2026-12-27 on power by unit
 (runs/2026-12-27-power-by-unit.rst).
 
 RTL freeze

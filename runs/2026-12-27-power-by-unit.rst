@@ -194,71 +194,104 @@ Release 1.2: candidate changes, ranked
 Each saving is on sign-off's power figure, on the same workload, and is
 computed from the measured shares above. Only the first is simple arithmetic
 on the Liberty model; the others need a trial before they can be counted.
+The plan was read by a design reviewer, and the nine findings (design
+review, Findings on the release 1.2 power plan) are taken in below.
 
 1. **Gate each SRAM clock pin by its enable** (12 pins: ``clk`` by ``ce`` in
    the capture and spectrum wrappers, ``rclk`` by ``ren`` and ``wclk`` by
    ``wen`` in the delay and accumulator wrappers, each through
-   ``tical_clock_gate``). Saving: each pin's 2.86 mW (2.70 mW behind the
-   FFT's front gate) times the share of its pulses with the enable low:
-   capture 5.06, FFT delay 5.10, spectrum 3.10, accumulator 6.41, so
-   **19.7 mW**, less about 0.1 mW for the 12 gates. Cost: 12 ICGx1 and their
-   leaves; the enables now have 545 to 676 ps of setup slack at SS
-   (sign-off's setup table), far more than a gate's enable needs. Each SRAM
-   clock comes later by a gate's delay: setup into the accumulator RAMs
-   (31.1 ps at SS, the tightest macro input) gains, the read paths out of
-   the macros (425 ps or more) can give it, and hold at the macro inputs
-   (8.0 to 15.9 ps at FF) loses it, so hold buffers are added at the pins,
-   where the halo has room for five an input. Keeps the LEF. Keeps the
-   bit-exact model: a macro with its enables low does nothing, so gating
-   its clock changes no stored or read value. Verified by every bench run
-   bit-exact on RTL and both netlists, equivalence, and a new bench
-   assertion that each gated SRAM clock pulses in exactly the cycles whose
-   enable is high, because a mutant that holds a gate's enable high changes
-   power only and no data check can see it.
+   ``tical_clock_gate``). Saving: each pin's 2.86 mW times the share of
+   cycles in which its clock would no longer pulse. Capture 5.06,
+   spectrum 3.10, accumulator 6.41 mW. The FFT delay RAMs read and write one
+   row every second front-gate pulse (two words a row), so their enables
+   pulse in 0.473 of cycles, and ``ren`` at 0.501 duty is also held high in
+   some cycles with the front gate closed; their saving is 5.10 to 5.41 mW.
+   In all **19.7 to 20.0 mW** under the models, less about 0.1 mW for the 12
+   gates. Cost:
 
-   The saving is the model's. These Liberty views charge the clock pin on
-   every edge whatever the enables; a compiled SRAM's own standby clock
-   energy is usually far below its access energy, so on silicon the saving
-   would be smaller. The change is still right for any macro whose clock
-   pin costs energy with its enables low.
+   - 12 ICGx1. The enables have 545 to 676 ps of setup slack at SS
+     (sign-off's setup table), far more than a gate's enable needs.
+   - **A flow change.** The flow takes every SRAM clock pin off its net
+     before the tree and then feeds it from a leaf buffer on the nearest
+     register leaf's net (specification, Clocks). Left as it is, that step
+     would tie the pins back to the ungated tree and undo the change. The
+     step must put the leaf buffer in front of each gate and leave the pin
+     on the gate's output, and a check must fail where an SRAM clock pin is
+     not driven by its own gate (``make power-units`` shows it as the pin's
+     domain).
+   - Each SRAM clock comes later by a gate's delay. Setup into the
+     accumulator RAMs (31.1 ps at SS, the tightest macro input) gains, the
+     read paths out of the macros (425 ps or more) can give it, and hold at
+     the macro inputs (8.0 to 15.9 ps at FF) loses it, so hold buffers are
+     added at the pins, where the halo has room for five an input.
+
+   Keeps the LEF. Keeps the bit-exact model: a macro with its enables low
+   does nothing, so gating its clock changes no stored or read value.
+   Verification:
+
+   - every bench run bit-exact on RTL and both netlists, and equivalence;
+   - an assertion in each RAM wrapper, left out of synthesis, that its
+     gated clock pulses exactly when the parent clock pulses and the enable
+     is high. A mutant that holds a gate's enable high changes power only,
+     and no data check sees it; in the wrapper the sign-off bench's RTL
+     runs see it;
+   - the spectrum bank order check, whose probe is now clocked by the bank's
+     clock pin, must sample the pins on every edge of the bench's ``clk``,
+     or a gated bank would hide a skipped read.
+
+   The saving is the models'. These views charge the clock pin on every
+   edge whatever the enables, and the requirements add their own 1.5 mW for
+   each SRAM. A compiled SRAM's standby clock energy is usually far below
+   its access energy, so on silicon the saving would be much smaller, and
+   by the requirements' 1.5 mW a macro it is none. The change is still
+   right for any macro whose clock pin costs energy with its enables low.
 
 2. **Flop delay lines of BF3 to BF5 (32, 16 and 8 words, 1,792 flops) as
    circular buffers**, one word written a cycle through a clock gate for
    each word, read through a multiplexer into a register. These lines now
-   cost 2.80 mW in their registers and about 2.02 mW of their domains'
-   tree (gates ``middle`` and ``back``, shared out by sinks), 4.82 mW. A
-   word would then be clocked once in 32, 16 or 8 cycles, so most of that
-   goes; the 56 word gates, the pointers and about 1,700 multiplexer cells
-   take part of it back. Estimated saving **3 to 4 mW**, counted as 3 mW.
-   Cost: about 1,700 multiplexer cells, 56 gates and the pointers, less the
-   1,792 inverters and 159 hold buffers of the shift chain (about even).
-   Timing: the read register keeps the butterfly stages' start points; the
-   write fans BF3's to BF5's outputs out to every word of their line, so
-   the feedback stage ``u_fft/u_line3/line(0)`` (89.6% now) may pass 100%
-   of the window and need its own rank. Keeps the LEF and the model (a
-   delay line of the same length). Verified by the bench runs bit-exact, a
-   bounded proof (SBY) that each new line equals a shift register of its
-   length, and mutants drawn on the pointers and word gates.
+   cost 2.80 mW in their registers (2.65 mW internal, 0.15 mW output
+   switching) and about 2.02 mW of their domains' tree (gates ``middle`` and
+   ``back``, shared out by sinks), 4.82 mW. A word would then be clocked
+   once in 32, 16 or 8 cycles, so most of that goes; the 56 word gates, the
+   pointers and the read multiplexers take part of it back. Estimated saving
+   **3 to 4 mW**, counted as 3 mW. Cost:
+
+   - about 1,700 multiplexer cells, 56 gates and the pointers, less the
+     1,792 inverters and 159 hold buffers of the shift chain (about even);
+   - fanout: a binary read pointer would drive 512 select pins from one bit
+     of BF3's 32-to-1 multiplexer, against the limit of 48. A one-hot
+     rotating read pointer with an AND-OR multiplexer keeps each pointer bit
+     at 32 sinks;
+   - timing: the read register keeps the butterfly stages' start points;
+     the write fans BF3's to BF5's outputs out to every word of their line,
+     so the feedback stage ``u_fft/u_line3/line(0)`` (89.6% now) may pass
+     100% of the window and need its own rank.
+
+   Keeps the LEF and the model (a delay line of the same length). Verified
+   by the bench runs bit-exact, a bounded proof (SBY) that each new line
+   equals a shift register of its length, and mutants drawn on the pointers
+   and word gates.
 
 3. **Clock gates on the enable registers** (1,685 registers with a
    feedback multiplexer; 487 of them the packets' configuration registers,
    753 the regression's, 97 the spectrum buffer's). Their idle pulses cost
-   1.07 mW in the registers, and their share of the tree about 1.4 mW more,
-   2.5 mW if every gate were free; counted as **1.2 mW** for the gates, the
-   tree above them and the enables that change often. Cost: one gate for
-   each enable (synthesis's ``clockgate`` pass, one gate an enable), some
-   tens to a hundred or more gates, and a tree whose gated branches are
-   balanced coarsely: skew is 85.7 ps and the port registers lie within
-   26.4 ps of their mean against 47 ps. Keeps the LEF and the model.
-   Verified by equivalence (sign-off proves the gates), the bench runs, and
-   a test that a gated register still loads in the cycle of its enable.
+   1.07 mW in the registers, and their share of the tree, by their groups'
+   tree figures, 1.16 mW more: 2.2 mW if every gate were free. Counted as
+   **1.0 mW** for the gates, the tree above them and the enables that change
+   often. Cost: one gate for each enable (synthesis's ``clockgate`` pass,
+   one gate an enable), some tens to a hundred or more gates, and a tree
+   whose gated branches are balanced coarsely: skew is 85.7 ps and the port
+   registers lie within 26.4 ps of their mean against 47 ps. Keeps the LEF
+   and the model. Verified by equivalence (sign-off proves the gates), the
+   bench runs, and a test that a gated register still loads in the cycle of
+   its enable.
 
 4. **A lighter clock trunk.** The trunk, root and SRAM branch take
    2.80 mW, mostly BUFx24 cells, among them the delay buffers at the root
-   of the register tree. Fewer or smaller trunk buffers might save 0.5 to 1 mW, which
-   only a clock-tree trial can tell. The clock-pin slew (46.6 of 60 ps at
-   TT), the skew and the port-register spread set the bound. Keeps the LEF
-   and the model.
+   of the register tree. Fewer or smaller trunk buffers might save 0.5 to
+   1 mW, which only a clock-tree trial can tell. The clock-pin slew (46.6 of
+   60 ps at TT), the skew and the port-register spread set the bound. Keeps
+   the LEF and the model.
 
 5. **Not proposed: operand isolation.** The twiddle multipliers and the real
    split take 8.53 mW, but the FFT's clock is on in 94.6% of workload
@@ -270,12 +303,20 @@ on the Liberty model; the others need a trial before they can be counted.
 Proposed target
 ---------------
 
-**Release 1.2: sign-off power at most 60.0 mW on the same workload**, from
-78.64 mW (-18.6 mW, -23.7%). Candidate 1 alone gives 19.7 mW by arithmetic
-on the model and the measured duties, and the target leaves about 1 mW of it
-for the gates, the hold buffers and any duty that the new enables change.
-Candidates 2 to 4 are not counted in the target, because their savings are
-estimates without a trial; with them the figure could reach about 55 mW.
+We propose two targets for release 1.2, both on the same workload:
+
+* **Sign-off power at most 60.0 mW**, from 78.64 mW (-18.6 mW, -23.7%).
+  Candidate 1 alone gives 19.7 to 20.0 mW by arithmetic on the models and
+  the measured duties, and the target leaves about 1 mW of it for the gates,
+  the hold buffers and any duty that the new enables change.
+* **Logic and clock at most 28.5 mW**, from 31.85 mW (sign-off's figure
+  less the eight SRAMs, -3.35 mW, -10.5%). This is the part that the
+  models do not decide. Candidates 2 and 3, as counted (3.0 and 1.0 mW),
+  give 4.0 mW, and the target leaves about 0.65 mW for the gates and hold
+  buffers of candidate 1 and for estimates that a trial lowers. It is set
+  again once trials of candidates 2 and 3 have run.
+
+With candidate 4 as well the sign-off figure could reach about 55 mW.
 
 What it could put at risk, and where each target stands now (release 1.1,
 run ``rel11b``):
@@ -291,10 +332,12 @@ run ``rel11b``):
 * the own clock report, every clock-network pin within 75 ps (65.7 ps at
   SS);
 * the SLVT share, 0.4% of 28%; control fanout, 48 of 48 (a gate's enable
-  drives one gate);
+  drives one gate, and candidate 2's pointers need one-hot copies);
 * cells 100,003 of 106,000 placed, 60.4% utilization in the frozen outline;
   candidates 1 and 3 add gates and hold buffers, candidate 2 is about even;
-* static IR drop 2.30% of 3%, which a lower power only improves.
+* static IR drop 2.30% of 3%, which a lower power only improves;
+* the released abstract: ports, pin shapes, pin order and outline must stay
+  those of release 1.1, which only a check can show (below).
 
 How the repository carries releases
 -----------------------------------
@@ -303,14 +346,25 @@ Release 1.2 folds ``eco/eco1.patch`` into ``rtl/``, ``model/``, ``tb/`` and
 ``tests/``, so the checkout no longer rebuilds release 1.0 or 1.1. They are
 then rebuilt from their recorded commits:
 
-* **Records.** Each release record names the commit that built it and was
-  signed off (release 1.0: b27cb1f; release 1.1: 5a2c73e, run ``rel11b``),
-  the thread count, the tool versions and the figures. A release tag on
-  that commit is the handle.
+* **Records.** Each release record names the full commit that built it and
+  was signed off (release 1.1: run ``rel11b`` of
+  5a2c73e6719d90e5e986ba4fde47a2d40cfe7170, whose ``make signoff`` rebuilds 1.0 as well), the thread count,
+  the tool versions, a hash of each limits file, and the figures. Only the
+  main line lands, so the record, not a tag, is the handle.
 * **Make.** A target that checks the recorded commit out into a work tree
   under build/ with a build folder of its own and runs ``make signoff``
-  there (``make signoff`` of 5a2c73e rebuilds both 1.0 and 1.1). Nothing
-  of the new sources enters it.
+  there. Nothing of the new sources enters it. It reports the rebuild as
+  not exact when the installed tool versions differ from the record's.
+* **The lock.** Sign-off compares each limits file with the lock that is
+  current, so once release 1.2's limits change, an old commit's level fails
+  its lock item in a rebuild. A rebuild is then judged on every other check
+  and on the old commit's own limits, whose hash the record holds, and says
+  so; it is a reproduction, not a new sign-off.
+* **The abstract.** Release 1.2 is a new implementation, not an ECO, so no
+  [frozen] table carries over by itself. Its sign-off level gets one with
+  ports, pin shapes, pin order and outline, started from release 1.1's final
+  database as the make target rebuilds it, so that "keeps the LEF" is
+  checked for every candidate.
 * **CI.** CI keeps running the current sources' model tests and function
   sign-off. For old releases it can check only what is cheap: that each
   record's commit is in the history and that the record's figures equal
@@ -330,8 +384,13 @@ Not done, and weaknesses
   checks its sums, and computes no power of its own.
 * The activity comes from a simulation without cell delays, so glitch power
   is not in any figure. Duties are the workload's (16-frame windows,
-  continuous input); longer windows lower the regression's gate duty and
-  leave the SRAM duties per frame as they are.
+  continuous input). Longer windows lower the regression's gate duty and
+  raise the accumulator RAMs' read duty, which skips reads only in a
+  window's first frame (``ren`` from 0.423 towards 0.452 at 128 frames,
+  0.17 mW less saving under candidate 1).
+* The FFT delay RAMs' enable duty cannot be split from per-pin activity
+  into cycles with and without the front gate open, so candidate 1's saving
+  there is a range.
 * A register's data-unchanged share counts value changes at its output; it
   cannot tell a held enable from data that happened to repeat, which is
   why the enable registers are counted from their names.

@@ -494,6 +494,8 @@ def main():
     by_class["SRAM macros, level's adder"] = sum(adder.values())
     for label, value in sorted(by_class.items(), key=lambda item: -item[1]):
         say(f"{label:<76} {mw(value):8.3f} {percent(mw(value), grand):6.2f}%")
+    logic = grand - mw(classes["macro"])
+    say(f"{'logic and clock (all but the SRAM macros)':<76} {logic:8.3f} {percent(logic, grand):6.2f}%")
 
     # Clock network by clock and by gate domain. A domain is a clock gate and
     # the tree below it; gates made by one generate loop are summed as one
@@ -567,7 +569,7 @@ def main():
         "full clock energy and its leakage.")
     say()
     say(f"{'macro':<26} {'master':<19} {'mW':>6} {'adder':>5} {'pin':>5} {'pulses':>6} {'pin mW':>6} "
-        f"{'enable duty':<24}")
+        f"{'clock domain':<34} {'enable duty':<24}")
     missing_macro_activity = []
     macro_rows = []
     for name in sorted(n for n in cells if kind[n] == "macro"):
@@ -595,7 +597,8 @@ def main():
             pin_mw = mw(pulses * frequency * energy_of[clock_pin] * 1e-12)
             macro_rows.append((name, clock_pin, pulses, pin_mw, dict(duties)))
             say(f"{name:<26} {master:<19} {mw(sum(part(name))):6.3f} {mw(adder[name]):5.2f} {clock_pin:>5} "
-                f"{pulses:6.3f} {pin_mw:6.3f} " + " ".join(f"{e} {d:.3f}" for e, d in duties))
+                f"{pulses:6.3f} {pin_mw:6.3f} {domain_of(domain)[:34]:<34} "
+                + " ".join(f"{e} {d:.3f}" for e, d in duties))
     clock_pin_total = sum(r[3] for r in macro_rows)
     macro_liberty = sum(sum(part(n)) for n in cells if kind[n] == "macro")
     say(f"the macros' clock pins cost {clock_pin_total:.3f} mW of the macros' {mw(macro_liberty):.3f} mW "

@@ -235,6 +235,15 @@ review, Findings on the release 1.2 power plan) are taken in below.
      is high. A mutant that holds a gate's enable high changes power only,
      and no data check sees it; in the wrapper the sign-off bench's RTL
      runs see it;
+   - a bench check that each accumulator RAM is read only in the cycles
+     that the schedule reads it, and that ``u_xspec/u_pipe_gate`` opens only
+     in the cycles that the schedule needs. Mutant survivors 95
+     (``u_xspec.u_acc0.ren`` stuck at 1) and 13 (``u_xspec.pipe_enable``
+     stuck at 1) of sign-off's draw are power-only mutants today, argued
+     equivalent because they change no data (runs/2026-12-25-mutants.rst).
+     Under candidate 1, 95 would keep ``rclk`` of ``u_acc0`` pulsing in every
+     cycle and cost the 1.65 mW that its gate saves, so neither argument
+     would stand as a reason to leave them alive;
    - the spectrum bank order check, whose probe is now clocked by the bank's
      clock pin, must sample the pins on every edge of the bench's ``clk``,
      or a gated bank would hide a skipped read.

@@ -165,6 +165,8 @@ SIGNOFF PASS counts as signed off.
 | `make signoff` | the flow from a clean checkout to GDS, then `signoff run signoff/tical.toml` and every own check, then the ECO of release 1.1 and `make signoff-eco1`; it fails if any of them fails |
 | `make eco1` | release 1.1: the patch `eco/eco1.patch` on a copy of the sources (`make eco1-src`), its synthesis as variant `eco1`, the plan of `eco/cones.py` (the cells whose function changed, each match proved with z3), and the layout stage `eco/eco1.tcl` on release 1.0's final database, then the final report and the GDS |
 | `make signoff-eco1` | `signoff run signoff/tical_eco1.toml` and every own check on the ECO's layout, with the patched RTL and bench where a check simulates |
+| `make power-units VARIANT=eco1` | sign-off's workload power of a level split by unit, FFT group, SRAM instance and clock-gate domain, with cells and area beside the planned sizes, the SRAM models' charges and duties, and the registers' clock and data activity; it fails unless the rows add up to sign-off's power figure and placed cell count (runs/reports/power_units.txt) |
+| `make power-units-selftest VARIANT=eco1` | the power split must fail on rules and on a power table that leave the regression out |
 | `make eco1-sweep` | the quarter-rate single-tone sweep on the patched model (runs/reports/eco1_sweep.txt) |
 | `make xcheck scan-sim bank-order fanout slvt stage-report clock-report` | the own checks (four-state reset run on RTL and netlist, scan shift, spectrum bank order, control fanout, SLVT share, stage budget, clock tree) |
 | `make xcheck-selftest bank-order-selftest scan-sim-selftest` | the own checks' self-tests on bad copies |

@@ -132,6 +132,12 @@ rel11      3056386                every     as        as           +7.3   0     
 rel11      patched RTL, proved    ECO 1     +14.39    0            +7.66  n/a      0      20 added, 6 removed,
            plan (c541f9f)         layout,                                                 132 nets; tical_eco1
                                   signoff                                                 SIGNOFF PASS
+rel11b     5a2c73e, one clean     every     as        as           +7.3,  0        0      byte-identical to
+           make signoff           stage,    release   release      +7.66                  rel11 in both
+                                  both      run       run                                 releases; both SIGNOFF
+                                  releases                                                PASS, every own check
+                                                                                          passed; tical_eco1
+                                                                                          record renewed
 ========== ====================== ========= ========= ============ ====== ======== ====== ======================
 
 Hold is not judged before the clock tree. After the tree, WNS and hold are
@@ -176,5 +182,7 @@ Records:
   and the share rules, and the choice of the reset range of release 1.1.
 * 2026-12-26-eco1-layout.rst: run ``eco1dev``, the first ECO layout, its
   failed equivalence on ``reg_kmax[3]`` and the proved plan.
-* release-1.1.rst: run ``rel11``, both releases' sign-off, the ECO against
-  release 1.0, and the views of 1.1.
+* release-1.1.rst: runs ``rel11`` and ``rel11b``, both releases' sign-off,
+  the record of ``tical_eco1``, the ECO against release 1.0, and the views.
+* 2026-12-27-power-by-unit.rst: the power and area of release 1.1 by unit
+  on run ``rel11b``'s databases, and the power-recovery plan for release 1.2.

@@ -6,7 +6,68 @@ to pairs 2 to 117 (0x00007502) where it reset to pairs 2 to 125
 (specification, Regression). At the reset configuration every single tone
 within 8 bins of a quarter of the sample rate now gives quiet windows, where
 release 1.0 posted up to 151.8 fs of false skew (runs/2026-12-26-eco1-reset-range.rst).
-The release is the final database of level ``tical_eco1`` of run ``rel11``.
+The release is the final database of level ``tical_eco1``. Run ``rel11``
+signed it off first, with commits pulled in during the run. Run ``rel11b``,
+one ``make signoff`` of one commit from a clean clone, rebuilt both releases
+byte for byte and signed them off again; it is the release's run of record.
+
+Run rel11b
+----------
+
+* A clean clone of 5a2c73e6719d90e5e986ba4fde47a2d40cfe7170 (main at the
+  time), with build/ a link to an empty cache folder of its own, ran
+  ``make signoff`` once at 8 threads, from 00:29 to 05:13 (4 hours 44
+  minutes). Nothing was pulled into it.
+* Release 1.0: the placed, clock-tree, routed and final databases and the
+  final netlist are byte-identical to those of ``rel11`` and so to the
+  release run's, so the flow's own figures at the tree and global route are
+  too. Detailed routing gave 28,006, 3,275, 2,353, 103, 13, 3, 2, 2 and 0
+  violations in 49.3 minutes (32.7 GB), and round 1 of the ECO stage again
+  found nothing to repair.
+* Release 1.1: the ECO's start, fill and final databases and its final
+  netlist are byte-identical to those of ``rel11``. The incremental route
+  gave 315, 97, 89 and 0 violations in 29.8 minutes (35.2 GB).
+* Sign-off: ``SIGNOFF PASS tical: 29 passed`` and ``SIGNOFF PASS
+  tical_eco1: 30 passed``. Every own check passed on both layouts, and the
+  run ended with "make signoff: every check passed".
+* Figures: of the 95 figures of level ``tical`` and the 100 of
+  ``tical_eco1``, every one equals that of ``rel11`` but the bench's wall
+  time (``rtl_simulation_s``, 6.6 to 10.4 s), which follows the machine's
+  load. The own checks read the same as well: floorplan 60.43% and 99,989
+  cells (1.0), 60.44% and 100,003 (1.1), 354 of them SLVT; scan shift on
+  16 chains and its self-test; bank order over 11 and 12 bench runs; no
+  control flop over 48 sinks; all 106 stages from 73.9% to 97.0%; clock
+  report 65.7 ps at SS and 49.1 ps at FF, register arrivals 91.5 and 91.4
+  ps apart at SS.
+* Record: ``signoff run signoff/tical_eco1.toml --record -j 4`` ran on this
+  run's ECO database, from a second clone of 5a2c73e whose build/ links to
+  the same cache folder, beside ``make signoff``'s own sign-off of the
+  level, so that the latter read the old record. It gave SIGNOFF PASS (29
+  passed; record not applicable while recording) with the same figures as
+  ``make signoff``'s sign-off but the wall time, and rewrote three rows of
+  ``tical_eco1`` in runs/signoff.csv:
+
+  ==================== ====================== ======================
+  figure               old row (first layout) new row (``rel11b``)
+  ==================== ====================== ======================
+  ``cell_area_um2``    14,143.7               14,144.9
+  ``hold_slack_ns``    0.007655               0.007656
+  ``wire_length_um``   492,106                492,160
+  ==================== ====================== ======================
+
+  runs/signoff.csv is no stage input, so the databases stand.
+* ``signoff run signoff/tical_eco1.toml --release -j 4`` on the same
+  database, against the new rows: ``SIGNOFF PASS tical_eco1: 30 passed``,
+  with the record 18 of 18, frozen 7 of 7 and goals 6 of 6. Every figure
+  equals that of ``make signoff``'s sign-off of the level but the wall time.
+* Views: ``make views``, ``make views-check-selftest`` and ``make
+  views-top`` ran in the same checkout on both final databases while
+  ``make signoff`` went on with later steps (they read only the finished
+  databases). Both gave VIEWS PASS, VIEWS SELFTEST PASS and VIEWS TOP PASS
+  (release 1.0: worst setup 268.8 ps, hold 53.6 ps, -15.7 ps less the
+  clock-tree spread; release 1.1: 268.6 ps, 53.6 ps, -15.6 ps). The LEF
+  of 1.1 is byte-identical to 1.0's, and the LEF, both timing models and
+  the netlist view of 1.1 are byte-identical to ``rel11``'s.
 
 Run rel11
 ---------

@@ -11,19 +11,21 @@ estimates on the coefficient port and as status packets.
 ![layout](doc/layout.png)
 
 The picture is the final database of release 1.1, the ECO on release 1.0 of
-run `rel11` (macros in dark grey; FFT orange, regression purple, accumulator
+run `rel11`, which `rel11b` rebuilt byte for byte (macros in dark grey; FFT orange, regression purple, accumulator
 red, packets brown, capture blue, spectrum buffer green, clock and repair
 buffers light grey), drawn by `scripts/layout_picture.py`. It differs from
 release 1.0's picture in 138 bytes of pixels, where the ECO's 20 cells went.
 
-**Status.** Two releases stand, both from run `rel11` (runs/release-1.1.rst).
+**Status.** Two releases stand, both from run `rel11b`: one `make signoff`
+of 5a2c73e on a clean clone with an empty build folder, at 8 threads, with
+nothing pulled in (runs/release-1.1.rst). It rebuilt both releases byte for
+byte, every sign-off figure equal to the earlier run `rel11`'s but the
+bench's wall time, and ended with "make signoff: every check passed".
 
-- Release 1.0 is signed off (runs/release-1.0.rst). In `rel11` the release
-  stages ran from a clean clone of 3056386 with an empty build folder at 8
-  threads, and gave placed, routed and final databases and a final netlist
-  byte-identical to the release run's. The `make signoff` of `rel11` gave
-  SIGNOFF PASS for `tical` again (29 passed, 5 not applicable) and every own
-  check passed.
+- Release 1.0 is signed off (runs/release-1.0.rst). In `rel11b` its placed,
+  routed and final databases and final netlist are byte-identical to the
+  release run's, and `make signoff` gave SIGNOFF PASS for `tical` again
+  (29 passed, 5 not applicable) with every own check passed.
 - Release 1.1 is release 1.0 with one functional ECO, the reset fit range
   of pairs 2 to 117 (FIT 0x00007502), so that every single tone within 8 bins
   of a quarter of the sample rate gives quiet windows at the reset
@@ -32,27 +34,34 @@ release 1.0's picture in 138 bytes of pixels, where the ECO's 20 cells went.
   the sources; `rtl/`, `model/`, `tb/` and `tests/` stay those of release
   1.0. The layout stage `eco/eco1.tcl` put 20 cells into release 1.0's final
   database, removed 6, moved none and routed the changed nets alone, clean.
-  `make signoff` of `rel11` gave SIGNOFF PASS for `tical_eco1` (30 passed,
-  4 not applicable) and every own check passed on the ECO's layout too
-  ("make signoff: every check passed").
-  `signoff run signoff/tical_eco1.toml --release` on the same database gave
-  SIGNOFF PASS as well (30 passed, 4 not applicable), so release 1.1 is
-  signed off.
+  `make signoff` of `rel11b` gave SIGNOFF PASS for `tical_eco1` (30 passed,
+  4 not applicable) and every own check passed on the ECO's layout too.
+  The level's record in runs/signoff.csv was renewed from `rel11b`'s ECO
+  layout (`--record`), and `signoff run signoff/tical_eco1.toml --release`
+  on the same database against the new record gave SIGNOFF PASS (30 passed, the record 18 of 18), so release
+  1.1 is signed off.
+- Where the power goes: of 78.64 mW on the workload, the eight SRAMs take
+  46.79 mW (33.69 mW of it their models' clock pins), the FFT's logic
+  18.29 mW and the clock network 9.72 mW (`make power-units`,
+  runs/reports/power_units.txt). Release 1.2 is planned as a power recovery
+  inside the same LEF, with targets of 60.0 mW at sign-off and 28.5 mW for
+  the logic and clock without the SRAMs (specification, Power; run record
+  of 2026-12-27 on power by unit).
 
 ## Targets and results
 
-Release 1.0 figures are from the release run (b27cb1f), which run `rel11`
-repeated byte for byte; release 1.1 figures are from run `rel11` (ECO stages
-and sign-off at 49b3150). A figure that the ECO left unchanged is given once.
+Release 1.0 figures are from the release run (b27cb1f), which runs `rel11`
+and `rel11b` repeated byte for byte; release 1.1 figures are from run
+`rel11b` (`make signoff` of 5a2c73e), equal to those of `rel11`. A figure that the ECO left unchanged is given once.
 
 | target | specification | release 1.0 | release 1.1 |
 |---|---|---|---|
 | core clock after the tree and repair | met at SS | setup +0.59 ps, hold +15.0 ps, placement parasitics | not rerun (the ECO starts from the final database) |
 | core clock at global route | met at SS | setup -3.85 ps (TNS -5.0 ps) after the load split, no overflow, 19.7% usage | not rerun |
-| detailed routing | clean | 28,006, 3,275, 2,353, 103, 13, 3, 2, 2 and 0 router violations after iterations 0 to 8 (54.3 min, 32.7 GB at 8 threads) | incremental route of the 50 changed and 3 box-edge nets: 315, 97, 89 and 0 violations (21.5 min, 35.3 GB) |
+| detailed routing | clean | 28,006, 3,275, 2,353, 103, 13, 3, 2, 2 and 0 router violations after iterations 0 to 8 (54.3 min, 32.7 GB at 8 threads) | incremental route of the 50 changed and 3 box-edge nets: 315, 97, 89 and 0 violations (29.8 min, 35.2 GB in `rel11b`; 21.5 min in `rel11`) |
 | ECO stage | routed layout judged on its own extraction, changed nets routed alone | round 1 found nothing to repair (setup +14.4 ps, hold +5.6 ps); trial `ecox`: clean after 5 passes, no DRT-1231 | 20 cells added, 6 removed, 0 moved or resized, 132 nets rerouted (bounds 20, 6, 0, 213) |
 | routed timing | met in every mode at SS, TT and FF | setup +14.4 ps at SS, +267 ps at TT, +343 ps at FF in func (+439 ps at SS in shift); hold +7.3 ps at FF, +9.0 ps at TT, +12.3 ps at SS | setup +14.4 ps at SS, +267 ps at TT, +343 ps at FF in func (+440 ps at SS in shift); hold +7.7 ps at FF, +9.4 ps at TT, +14.0 ps at SS |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) in the release run and again in `rel11`'s `make signoff`, and SIGNOFF PASS with `--release` in the release run | SIGNOFF PASS (30 passed, 4 not applicable) in `rel11`'s `make signoff`; SIGNOFF PASS with `--release` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) in the release run and again in the `make signoff` of `rel11` and `rel11b`, and SIGNOFF PASS with `--release` in the release run | SIGNOFF PASS (30 passed, 4 not applicable) in `rel11b`'s `make signoff` (and `rel11`'s); SIGNOFF PASS with `--release` against the record renewed from `rel11b` (record 18 of 18) |
 | static IR drop | under 3% per rail | 2.30% (16.1 mV) | 2.30% (16.1 mV) |
 | clock tree at sign-off | clock-pin slew at TT at most 60 ps, port registers within 5% of the period | clock-pin slew 46.6 ps at TT, port registers within 26.7 ps of their mean, skew 85.8 ps, latency 348 ps at SS | 46.6 ps, 26.4 ps, skew 85.7 ps, latency 348 ps; the tree is unchanged (frozen check) |
 | clock tree, own report | every clock-network pin within 75 ps at SS and FF | 65.7 ps at SS (`clkbuf_sram_6/Y`), 49.1 ps at FF; register arrivals 91.5 ps apart at SS, 43.2 ps at FF | 65.7 ps at SS, 49.1 ps at FF; register arrivals 91.4 ps apart at SS, 43.1 ps at FF |
@@ -71,7 +80,7 @@ and sign-off at 49b3150). A figure that the ECO left unchanged is given once.
 | cells | about 53,000 (limit 106,000) | 97,552 synthesized, 99,989 placed standard cells | 97,541 synthesized (patched RTL), 100,003 placed |
 | outline | 3:2 at 56% starting utilization | core 218.052 x 145.260 um, 56.2% at start, 60.4% final | the same outline |
 | SLVT share | at most 28% | 0.4% of standard cells | 0.4% (354 of 100,003) |
-| power | | 78.6 mW on the workload (46.8 mW of it the SRAMs, an estimate) | 78.6 mW |
+| power | | 78.6 mW on the workload (46.8 mW of it the SRAMs, an estimate) | 78.64 mW: SRAMs 46.79, FFT logic 18.29, clock network 9.72, regression 1.42, accumulator logic 1.10, the rest 1.33 (runs/reports/power_units.txt) |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | 11 views built and read back | 11 views built and read back, VDD and VSS as power and ground pins in the models (doc/integration.rst, Release 1.1) |
 
 ## Closed and open
@@ -89,18 +98,30 @@ the timing models, and a top-level trial of four instances; the own checks
 bank order, control fanout, SLVT share, stage report, clock report,
 floorplan check), each seen to fail on a bad input; release 1.0 signed off;
 release 1.1 as a functional ECO on release 1.0's final database with its own
-sign-off level `tical_eco1`; and CI.
+sign-off level `tical_eco1`; both releases signed off again by one clean
+`make signoff` of one commit (`rel11b`), with the level's record renewed
+from that run's layout; the power and area of release 1.1 by unit, SRAM,
+clock-gate domain and register activity (`make power-units`, seen to fail
+on two bad inputs), and the release 1.2 power plan with its design review;
+and CI.
 
 Open, and weaknesses found:
 
-- `make signoff` for both releases ran once in run `rel11`, but not on a
-  clean clone of one commit: the release stages were built first at
-  3056386, and ECO commits were pulled in before and during the run
-  (runs/release-1.1.rst). A single run from a clean clone of the final
-  commit takes about five hours and was not run.
-- The level `tical_eco1` was recorded (runs/signoff.csv) from the dev
-  sign-off of the first ECO layout, which failed equivalence. The figures of
-  `rel11` lie within 0.05% of that record.
+- Release 1.2 is a plan only (run record of 2026-12-27 on power by unit).
+  Its first candidate, gating each SRAM clock pin by its enable, saves
+  19.7 to 20.0 mW only under the SRAM models, which charge the clock pin
+  whatever the enables, and by the requirements' 1.5 mW an SRAM it saves
+  nothing on silicon. It also needs the flow's SRAM clock step and the bank
+  order probe changed first. The other candidates' savings are estimates
+  without a trial. Mutant survivors 13 and 95 are power-only mutants that
+  the bench cannot see today.
+- `rel11b`'s record run shared its build folder with `make signoff` from a
+  second clone of the same commit and ran beside the level's own sign-off;
+  its figures equal that sign-off's but the wall time. Views were built in
+  the same checkout while `make signoff` went on.
+- The power split reads sign-off's per-instance power and pin activity of
+  the workload; it computes no power of its own, and glitch power is in no
+  figure.
 - At the reset range a tone at bin 118 or 138 reads up to 19.1 fs of false
   skew (12.6 fs at the old range), and a fit range that software widens to
   pair 125 brings back release 1.0's 151.8 fs at bins 125.5 and 130.5.
@@ -177,7 +198,10 @@ about 37 minutes, detailed routing 54 minutes (32.7 GB), the ECO stage about
 4 minutes (one extraction and its judgement), fill, the final report and the
 GDS about 6 minutes, the sign-off command 34 minutes at `-j 4`, and the own
 checks 25 minutes, 2 hours 37 minutes in all. `make views` took 17 minutes.
-In `rel11` the ECO of release 1.1 took about 5 minutes for its synthesis and
+`rel11b`'s `make signoff` of both releases took 4 hours 44 minutes, with
+the views of both releases, a record run and a release run of
+`tical_eco1` beside it for part of the time. In `rel11` the ECO of release
+1.1 took about 5 minutes for its synthesis and
 plan, 28 minutes for the layout stage (21.5 minutes of it the incremental
 route, 35.3 GB), 5 minutes for the final report and GDS, then 30 minutes for
 its sign-off at `-j 4` and 25 minutes for its own checks.

@@ -206,11 +206,11 @@ plan, 28 minutes for the layout stage (21.5 minutes of it the incremental
 route, 35.3 GB), 5 minutes for the final report and GDS, then 30 minutes for
 its sign-off at `-j 4` and 25 minutes for its own checks.
 
-CI (`.ci/run`) was rehearsed at 1ab84b5, 2beda0f and 7a4def2 on a clean
-clone with an empty HOME and a plain system PATH: it passed each time, in
-19.0, 19.6 and 21.1 minutes, of which the ECO level's model tests, lock,
-design and bench took about 2. The commits after 7a4def2 add report
-excerpts and documents only.
+CI (`.ci/run`) was rehearsed at 1ab84b5, 2beda0f, 7a4def2, c10ba3f and
+e67c8b4 on a clean clone with an empty HOME and a plain system PATH: it
+passed each time, in 19.0, 19.6, 21.1, 22.8 and 26.9 minutes (the last two
+beside other runs), of which the ECO level's model tests, lock, design and
+bench took about 2. The commit after e67c8b4 changes this paragraph only.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

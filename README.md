@@ -16,11 +16,11 @@ red, packets brown, capture blue, spectrum buffer green, clock and repair
 buffers light grey), drawn by `scripts/layout_picture.py`. It differs from
 release 1.0's picture in 138 bytes of pixels, where the ECO's 20 cells went.
 
-**Status.** Two releases stand, both from run `rel11b`: one `make signoff`
-of 5a2c73e on a clean clone with an empty build folder, at 8 threads, with
-nothing pulled in (runs/release-1.1.rst). It rebuilt both releases byte for
-byte, every sign-off figure equal to the earlier run `rel11`'s but the
-bench's wall time, and ended with "make signoff: every check passed".
+**Status.** Two releases stand. Run `rel11b`, one `make signoff` of 5a2c73e
+on a clean clone with an empty build folder, at 8 threads, with nothing
+pulled in (runs/release-1.1.rst), rebuilt both byte for byte and signed both
+off again. Every sign-off figure equals the earlier run `rel11`'s but the
+bench's wall time, and the run ended with "make signoff: every check passed".
 
 - Release 1.0 is signed off (runs/release-1.0.rst). In `rel11b` its placed,
   routed and final databases and final netlist are byte-identical to the

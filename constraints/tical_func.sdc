@@ -64,6 +64,11 @@ set_input_delay {*}$fabric -max [expr {0.4 * 4000}] [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max [expr {0.4 * 4000}] [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
+# In the flow scan_en is launched on fab_clk too, as in shift mode, so that
+# hold from it to the scan enables of chain 15 is repaired.
+if {[info exists ::env(TICAL_SCAN_FREE)]} {
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+}
 
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously at the port and reach their domain

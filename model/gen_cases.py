@@ -19,6 +19,16 @@ FULL_SCALE_COSINE = 2047.5 / 2048
 BANDWIDTH_A = 8.0e9
 BANDWIDTH_B = 8.2e9
 
+# The cases before the reset KMAX moved to 117 keep the range they were
+# generated with, so that their files do not change.
+CASE_KMIN = 2
+CASE_KMAX = 125
+
+# meta.hex word 3 carries this bit when the bench must leave FIT at its reset
+# value. The FIT register ignores bit 31, so a bench that writes the word
+# anyway sets the same range.
+KEEP_RESET_FIT = 1 << 31
+
 
 @dataclass
 class Case:
@@ -28,11 +38,12 @@ class Case:
     signal: str
     window: int = model.RESET_WINDOW
     scale: int = model.RESET_SCALE
-    kmin: int = model.RESET_KMIN
-    kmax: int = model.RESET_KMAX
+    kmin: int = CASE_KMIN
+    kmax: int = CASE_KMAX
     spacing: int = FRAME_SPACING
     switch_scale: int = None
     expected_flags: int = None
+    reset_fit: bool = False
 
     def config(self, scale=None):
         return model.Config(self.scale if scale is None else scale,
@@ -60,7 +71,7 @@ def window_moments(frame, scale):
     limit = (1 << 26) - 1
     _, products, _ = model.process_frame(frame, scale)
     sums = [None] + [tuple(max(-limit - 1, min(limit, 128 * v)) for v in p) for p in products[1:]]
-    return model.moments(sums, model.RESET_KMIN, model.RESET_KMAX)
+    return model.moments(sums, CASE_KMIN, CASE_KMAX)
 
 
 def power_climb(seed, scale, target):
@@ -150,6 +161,17 @@ def build_cases():
     cases.append(Case("quarter_leak", signals.frames([Tone(126.5, 0.7, 0.3)], quarter_converter, 32),
                       quarter_converter, "tone 126.5", expected_flags=model.FLAG_QUIET))
 
+    # TONE NEAR A QUARTER OF THE SAMPLE RATE AT THE RESET FIT
+    # The first window is that of tone_skew and posts. Pairs 2 to 117 get none
+    # of the tone at bin 125.5, so the next two windows are quiet and hold the
+    # first window's results. With pairs 2 to 125 the same tone keeps half of
+    # the pair power in the fit and posts about -150 fs of false skew. The
+    # bench leaves FIT at its reset value here.
+    reset_frames = signals.frames(tone, quarter_converter, 16)
+    reset_frames += signals.frames([Tone(125.5, 0.7, 0.785)], quarter_converter, 32, start_frame=16)
+    cases.append(Case("quarter_reset", reset_frames, quarter_converter, "tone 50.37, then tone 125.5",
+                      kmin=model.RESET_KMIN, kmax=model.RESET_KMAX, reset_fit=True))
+
     # SINGULAR FIT AFTER A FULL ONE
     centred_converter = Converter(0.02, 0.0, BANDWIDTH_A, BANDWIDTH_B)
     centred = signals.frames([Tone(40.3, 0.4, 0.3), Tone(90.6, 0.4, 2.0)], centred_converter, 16)
@@ -229,7 +251,11 @@ def hex_word(value):
 
 def case_files(case, sets):
     windows = len(case.frames) // case.window
-    meta = [len(case.frames), case.window, case.scale, case.kmin | (case.kmax << 8),
+    fit = case.kmin | (case.kmax << 8)
+    if case.reset_fit:
+        assert (case.kmin, case.kmax) == (model.RESET_KMIN, model.RESET_KMAX), case.name
+        fit |= KEEP_RESET_FIT
+    meta = [len(case.frames), case.window, case.scale, fit,
             windows, case.spacing, len(sets),
             case.scale if case.switch_scale is None else case.switch_scale]
     beats = [f"{beat:048x}\n" for frame in case.frames for beat in signals.beats(frame)]

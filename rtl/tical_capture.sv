@@ -218,7 +218,9 @@ module tical_capture #(
   end
 
   // SAMPLE PAIRS
-  for (genvar part = 0; part < 4; part++) begin : g_pair_mux
+  // Each select copy steers three bits of the pair, so that it drives 24
+  // sinks and stays under 48 with the scan input that stitching adds.
+  for (genvar part = 0; part < 8; part++) begin : g_pair_mux
     logic [2:0] pair_select;
 
     (* keep *) always_ff @(posedge clk) begin
@@ -226,7 +228,7 @@ module tical_capture #(
     end
 
     always_ff @(posedge clk) begin
-      sample_pair[6*part +: 6] <= row_data[24*pair_select + 6*part +: 6];
+      sample_pair[3*part +: 3] <= row_data[24*pair_select + 3*part +: 3];
     end
   end
 

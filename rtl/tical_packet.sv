@@ -52,7 +52,7 @@ module tical_packet (
   localparam logic [7:0] RESET_WINDOW = 8'd16;
   localparam logic [8:0] RESET_SCALE  = 9'h0FF;
   localparam logic [6:0] RESET_KMIN   = 7'd2;
-  localparam logic [6:0] RESET_KMAX   = 7'd125;
+  localparam logic [6:0] RESET_KMAX   = 7'd117;
 
   // CORE RESET COPIES
   // Copy 0 is the core reset state seen by the fabric and drives nothing else.
@@ -139,7 +139,9 @@ module tical_packet (
   logic       snap_open;
   logic       snap_arrived;
 
-  (* keep *) logic [4:0] result_take_core;  // four for the holding register, one for the toggle
+  // Two copies for each estimate word of the holding register (one a half),
+  // one for its flags and sequence number, one for the toggle.
+  (* keep *) logic [7:0] result_take_core;
 
   assign core_ignore  = core_rst[1] || fab_state_sync;
   assign snap_open    = snap_req != snap_ack_seen;
@@ -164,7 +166,7 @@ module tical_packet (
         if (slot_start && !snap_open) begin
           snap_req <= !snap_req;
         end
-        if (result_take_core[4]) begin
+        if (result_take_core[7]) begin
           result_req <= !result_req;
         end
       end
@@ -175,22 +177,31 @@ module tical_packet (
     if (core_rst[1]) begin
       result_take_core <= '0;
     end else begin
-      result_take_core <= {5{res_valid && !fab_state_sync}};
+      result_take_core <= {8{res_valid && !fab_state_sync}};
     end
   end
 
   // The estimate is taken one cycle after res_valid, from the held result outputs.
   always_ff @(posedge clk) begin
     if (result_take_core[0]) begin
-      hold_gain <= res_gain;
+      hold_gain[11:0] <= res_gain[11:0];
     end
     if (result_take_core[1]) begin
-      hold_skew <= res_skew;
+      hold_gain[23:12] <= res_gain[23:12];
     end
     if (result_take_core[2]) begin
-      hold_bw <= res_bw;
+      hold_skew[11:0] <= res_skew[11:0];
     end
     if (result_take_core[3]) begin
+      hold_skew[23:12] <= res_skew[23:12];
+    end
+    if (result_take_core[4]) begin
+      hold_bw[11:0] <= res_bw[11:0];
+    end
+    if (result_take_core[5]) begin
+      hold_bw[23:12] <= res_bw[23:12];
+    end
+    if (result_take_core[6]) begin
       hold_flags <= res_flags;
       hold_seq   <= res_seq;
     end
@@ -376,7 +387,9 @@ module tical_packet (
   logic       snap_event;
   logic       result_event;
 
-  (* keep *) logic [4:0] result_take_fab;  // four for the pending estimate, one for its control
+  // Two copies for each estimate word of the pending estimate (one a half),
+  // one for its flags and sequence number, one for its control.
+  (* keep *) logic [7:0] result_take_fab;
 
   assign fab_ignore   = fab_rst_copy[1] || core_state_sync;
   assign snap_event   = !fab_ignore && snap_req_sync != snap_ack;
@@ -393,7 +406,7 @@ module tical_packet (
       result_take_fab <= '0;
     end else begin
       fab_hold        <= '0;
-      result_take_fab <= {5{result_event}};
+      result_take_fab <= {8{result_event}};
       if (core_state_sync) begin
         snap_ack   <= 1'b0;
         result_ack <= 1'b0;
@@ -434,15 +447,24 @@ module tical_packet (
 
   always_ff @(posedge fab_clk) begin
     if (result_take_fab[0]) begin
-      pend_gain <= hold_gain;
+      pend_gain[11:0] <= hold_gain[11:0];
     end
     if (result_take_fab[1]) begin
-      pend_skew <= hold_skew;
+      pend_gain[23:12] <= hold_gain[23:12];
     end
     if (result_take_fab[2]) begin
-      pend_bw <= hold_bw;
+      pend_skew[11:0] <= hold_skew[11:0];
     end
     if (result_take_fab[3]) begin
+      pend_skew[23:12] <= hold_skew[23:12];
+    end
+    if (result_take_fab[4]) begin
+      pend_bw[11:0] <= hold_bw[11:0];
+    end
+    if (result_take_fab[5]) begin
+      pend_bw[23:12] <= hold_bw[23:12];
+    end
+    if (result_take_fab[6]) begin
       pend_seq   <= hold_seq;
       pend_flags <= {pend_valid && !est_start, hold_flags};
     end
@@ -456,7 +478,7 @@ module tical_packet (
   always_ff @(posedge fab_clk) begin
     if (fab_rst_copy[3]) begin
       reg_drops <= '0;
-    end else if (result_take_fab[4] && pend_valid && !est_start && reg_drops != 16'hFFFF) begin
+    end else if (result_take_fab[7] && pend_valid && !est_start && reg_drops != 16'hFFFF) begin
       reg_drops <= reg_drops + 16'd1;
     end
   end
@@ -495,7 +517,7 @@ module tical_packet (
         cfg_ready <= !resp_open;
       end
 
-      if (result_take_fab[4]) begin
+      if (result_take_fab[7]) begin
         pend_valid <= 1'b1;
       end else if (est_start) begin
         pend_valid <= 1'b0;

@@ -25,11 +25,17 @@ module tical_regress (
   output logic [15:0] res_seq
 );
 
+  // Cycles from the moment check to the rise of coef_valid and res_valid, the
+  // same for every window. The longest solve, a full fit with four
+  // normalization shifts and no division at its limit, enters the wait state
+  // in cycle 561, so the post is never late.
+  localparam int SOLVE_CYCLES = 564;
+
   // RESET COPIES
-  logic [6:0] rst_copy;
+  logic [7:0] rst_copy;
 
   tical_copies #(
-    .COPIES (7)
+    .COPIES (8)
   ) u_reset_tree (
     .clk (clk),
     .d   (rst),
@@ -73,6 +79,7 @@ module tical_regress (
     ST_LIMIT,
     ST_DIV,
     ST_SIGN,
+    ST_WAIT,
     ST_POST
   } state_t;
 
@@ -696,6 +703,20 @@ module tical_regress (
     end
   end
 
+  // SOLVE TIME
+  // Cycles since the moment check, which is cycle 0. The post state is entered
+  // after cycle POST_CYCLE, and coef_valid rises two cycles after that.
+  localparam int POST_CYCLE = SOLVE_CYCLES - 2;
+  logic [9:0] solve_time;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[1] || state == ST_IDLE) begin
+      solve_time <= '0;
+    end else begin
+      solve_time <= solve_time + 10'd1;
+    end
+  end
+
   // NEXT STATE
   // Steps 0 to 5 are the six products of the full fit, with odd steps
   // subtracted; step 6 is the held bandwidth product and step 7 the skew.
@@ -720,7 +741,7 @@ module tical_regress (
           singular_next = 1'b0;
           shift_next    = !window_quiet && moment[M_S0][SUM_BITS-1:30] != '0;
           if (window_quiet) begin
-            state_next = ST_POST;
+            state_next = ST_WAIT;
           end else begin
             state_next = ST_NORM;
           end
@@ -824,12 +845,20 @@ module tical_regress (
               state_next = ST_LOAD;
               step_next  = 3'd4;
             end
-            3'd7:    state_next = ST_POST;
+            3'd7:    state_next = ST_WAIT;
             default: begin
               state_next = ST_LOADJ;
               step_next  = 3'd7;
             end
           endcase
+        end
+
+        // Every window posts the same number of cycles after its moment check,
+        // whatever path the solve took, so posts keep the windows' spacing.
+        ST_WAIT: begin
+          if (solve_time >= 10'(POST_CYCLE)) begin
+            state_next = ST_POST;
+          end
         end
 
         ST_POST: begin
@@ -1150,18 +1179,35 @@ module tical_regress (
   logic [4:0] mul_a_take;  // S0, S2, R0, T2, held a2
   logic [4:0] mul_b_take;  // T4, T2, R2, R0, S2
   logic       quotient_init;
-  logic       quotient_shift;
-  logic       load_gain;
-  logic       load_bw;
-  logic       load_skew;
+  logic [1:0] quotient_shift;  // low and high half of the quotient
+  logic [1:0] load_gain;       // low and high half of each result
+  logic [1:0] load_bw;
+  logic [1:0] load_skew;
   logic       divisor_sign;
   logic       result_sign;
-  logic [2:0] post_new;  // gain, skew, coefficient valid
-  logic       post_bw;
+  logic [4:0] post_new;  // gain halves, skew halves, coefficient valid
+  logic [1:0] post_bw;   // bandwidth halves
   logic       post_flags;
 
-  tical_copies #(.COPIES (3)) u_post_new (
+  // Each copy of a 24-bit take drives one half of its register, so that no
+  // copy reaches 48 sinks with the scan input that stitching adds.
+  tical_copies #(.COPIES (5)) u_post_new (
     .clk (clk), .d (!rst_copy[5] && post_new_next), .q (post_new)
+  );
+  tical_copies #(.COPIES (2)) u_post_bw (
+    .clk (clk), .d (!rst_copy[5] && post_bw_next), .q (post_bw)
+  );
+  tical_copies #(.COPIES (2)) u_quotient_shift (
+    .clk (clk), .d (!rst_copy[5] && quotient_shift_next), .q (quotient_shift)
+  );
+  tical_copies #(.COPIES (2)) u_load_gain (
+    .clk (clk), .d (!rst_copy[5] && load_gain_next), .q (load_gain)
+  );
+  tical_copies #(.COPIES (2)) u_load_bw (
+    .clk (clk), .d (!rst_copy[5] && load_bw_next), .q (load_bw)
+  );
+  tical_copies #(.COPIES (2)) u_load_skew (
+    .clk (clk), .d (!rst_copy[5] && load_skew_next), .q (load_skew)
   );
 
   always_ff @(posedge clk) begin
@@ -1173,13 +1219,8 @@ module tical_regress (
       mul_a_take     <= '0;
       mul_b_take     <= '0;
       quotient_init  <= 1'b0;
-      quotient_shift <= 1'b0;
-      load_gain      <= 1'b0;
-      load_bw        <= 1'b0;
-      load_skew      <= 1'b0;
       divisor_sign   <= 1'b0;
       result_sign    <= 1'b0;
-      post_bw        <= 1'b0;
       post_flags     <= 1'b0;
     end else begin
       invert_always  <= invert_always_next;
@@ -1189,13 +1230,8 @@ module tical_regress (
       mul_a_take     <= mul_a_take_next;
       mul_b_take     <= mul_b_take_next;
       quotient_init  <= quotient_init_next;
-      quotient_shift <= quotient_shift_next;
-      load_gain      <= load_gain_next;
-      load_bw        <= load_bw_next;
-      load_skew      <= load_skew_next;
       divisor_sign   <= divisor_sign_next;
       result_sign    <= result_sign_next;
-      post_bw        <= post_bw_next;
       post_flags     <= post_flags_next;
     end
   end
@@ -1353,17 +1389,31 @@ module tical_regress (
   always_ff @(posedge gclk) begin
     if (quotient_init) begin
       quotient <= !sum_negative ? 24'h7FFFFF : 24'h000000;
-    end else if (quotient_shift) begin
-      quotient <= {quotient[22:0], !sum_negative};
+    end else begin
+      if (quotient_shift[0]) begin
+        quotient[11:0] <= {quotient[10:0], !sum_negative};
+      end
+      if (quotient_shift[1]) begin
+        quotient[23:12] <= quotient[22:11];
+      end
     end
-    if (load_gain) begin
-      result_gain <= quotient_signed;
+    if (load_gain[0]) begin
+      result_gain[11:0] <= quotient_signed[11:0];
     end
-    if (load_bw) begin
-      result_bw <= quotient_signed;
+    if (load_gain[1]) begin
+      result_gain[23:12] <= quotient_signed[23:12];
     end
-    if (load_skew) begin
-      result_skew <= quotient_signed;
+    if (load_bw[0]) begin
+      result_bw[11:0] <= quotient_signed[11:0];
+    end
+    if (load_bw[1]) begin
+      result_bw[23:12] <= quotient_signed[23:12];
+    end
+    if (load_skew[0]) begin
+      result_skew[11:0] <= quotient_signed[11:0];
+    end
+    if (load_skew[1]) begin
+      result_skew[23:12] <= quotient_signed[23:12];
     end
   end
 
@@ -1381,13 +1431,25 @@ module tical_regress (
   always_ff @(posedge clk) begin
     if (rst_copy[2]) begin
       coef_gain <= '0;
-      coef_skew <= '0;
     end else begin
       if (post_new[0]) begin
-        coef_gain <= result_gain;
+        coef_gain[11:0] <= result_gain[11:0];
       end
       if (post_new[1]) begin
-        coef_skew <= result_skew;
+        coef_gain[23:12] <= result_gain[23:12];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_copy[7]) begin
+      coef_skew <= '0;
+    end else begin
+      if (post_new[2]) begin
+        coef_skew[11:0] <= result_skew[11:0];
+      end
+      if (post_new[3]) begin
+        coef_skew[23:12] <= result_skew[23:12];
       end
     end
   end
@@ -1410,10 +1472,13 @@ module tical_regress (
       res_flags  <= '0;
       res_seq    <= '0;
     end else begin
-      coef_valid <= post_new[2];
+      coef_valid <= post_new[4];
       res_valid  <= post_flags;
-      if (post_bw) begin
-        coef_bw <= result_bw;
+      if (post_bw[0]) begin
+        coef_bw[11:0] <= result_bw[11:0];
+      end
+      if (post_bw[1]) begin
+        coef_bw[23:12] <= result_bw[23:12];
       end
       if (post_flags) begin
         res_flags <= {quiet, singular, window_sat};

@@ -25,7 +25,7 @@ module tical_tb;
   localparam logic [7:0] ADDR_DROPS = 8'h04;
   localparam logic [7:0] ADDR_ID = 8'h05;
   localparam logic [31:0] ID_VALUE = 32'h5449_4341;
-  localparam logic [31:0] FIT_RESET = 32'h0000_7D02;
+  localparam logic [31:0] FIT_RESET = 32'h0000_7502;
 
   localparam logic [3:0] FLAG_QUIET = 4'h4;
   localparam logic [3:0] FLAG_REPLACED = 4'h8;
@@ -789,10 +789,12 @@ module tical_tb;
   logic [31:0] shadow [4] = '{32'h0, 32'h10, 32'hFF, FIT_RESET};
   int drops_expected = 0;
   logic [7:0] tag_next = 8'h5A;
+  bit fit_written = 1'b0;        // FIT written since the last fabric reset
 
   function automatic void shadow_reset();
     shadow = '{32'h0, 32'h10, 32'hFF, FIT_RESET};
     drops_expected = 0;
+    fit_written = 1'b0;
   endfunction
 
   function automatic logic [31:0] field_mask(logic [7:0] address);
@@ -875,8 +877,11 @@ module tical_tb;
     value = '0;
     if (aborted)
       return;
-    if (status == 4'd0 && opcode == OP_WRITE)
+    if (status == 4'd0 && opcode == OP_WRITE) begin
       shadow[address[1:0]] = data & field_mask(address);
+      if (address == ADDR_FIT)
+        fit_written = 1'b1;
+    end
     expected = status != 4'd0 ? 32'h0 : register_value(address);
     deadline = fab_cycle + longint'(wait_limit);
     while (responses.size() == 0 && fab_rst_n && fab_cycle < deadline)
@@ -1069,8 +1074,22 @@ module tical_tb;
     plan_windows = windows;
   endtask
 
+  // Bit 31 of the FIT word marks a case that runs at the reset FIT. Such a
+  // case is generated for that range, and FIT must not have been written
+  // since the fabric reset.
   task automatic configure_case();
-    configure(meta[1], meta[2], meta[3]);
+    if (!meta[3][31]) begin
+      configure(meta[1], meta[2], meta[3]);
+      return;
+    end
+    if (meta[3][14:0] != FIT_RESET[14:0])
+      fail($sformatf("case generated for FIT %04h, reset value %04h", meta[3][14:0], FIT_RESET[14:0]));
+    if (fit_written)
+      fail("FIT written since the fabric reset, so the case cannot run at the reset value");
+    reg_read(ADDR_FIT);
+    reg_write(ADDR_WINDOW, meta[1]);
+    reg_write(ADDR_SCALE, meta[2]);
+    reg_write(ADDR_CONTROL, 32'h1);
   endtask
 
   // frames, pipeline and a full regression
@@ -1698,6 +1717,13 @@ module tical_tb;
     both_reset_case("fit_range", $urandom_range(30, 0));
   endtask
 
+  // The power-up reset is the only one here, so the core fits the reset range.
+  task automatic run_reset_fit();
+    check_registers();
+    run_case("quarter_reset", 1'b0, 1'b0, 1'b0);
+    reg_read(ADDR_FIT);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1746,6 +1772,7 @@ module tical_tb;
       "core_reset": run_core_reset();
       "fab_reset":  run_fab_reset();
       "both_reset": run_both_reset();
+      "reset_fit":  run_reset_fit();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,3 +1,4 @@
+import functools
 import math
 import os
 import sys
@@ -222,8 +223,10 @@ QUARTER_TONE = Tone(126.5, 0.7, 0.3)
 
 
 def quarter_run(window):
+    # Pinned to the quarter_leak range, because the reset range no longer
+    # reaches pairs 124 and 125.
     estimator = model.Estimator()
-    config = model.Config(window=window)
+    config = model.Config(window=window, kmin=gen_cases.CASE_KMIN, kmax=gen_cases.CASE_KMAX)
     result = estimate([QUARTER_TONE], Converter(skew=100e-15), frames=window, config=config,
                       estimator=estimator)
     total = sum(sums[2] + sums[3] for sums in estimator.sums[1:])
@@ -244,6 +247,123 @@ def test_quarter_rate_leakage_is_held(window):
     if result.posted:
         assert abs(as_fraction(result.b1) - SKEW_100FS) < 0.18 * SKEW_100FS
         assert abs(as_fraction(result.a0)) < 0.1 * SKEW_100FS
+
+
+# TONE NEAR A QUARTER OF THE SAMPLE RATE AT THE RESET FIT
+
+RESET_FIT_PHASE = 0.785
+
+
+def skew_reading(result):
+    return gen_cases.skew_femtoseconds(as_fraction(result.b1))
+
+
+@pytest.mark.parametrize("window", [16, 128])
+@pytest.mark.parametrize("tone_bin", [125.5, 130.5])
+def test_quarter_rate_tone_is_held_at_reset_fit(tone_bin, window):
+    estimator = model.Estimator()
+    first = estimate([TONE], Converter(gain=0.01, skew=100e-15), estimator=estimator)
+    result = estimate([Tone(tone_bin, 0.7, RESET_FIT_PHASE)], Converter(skew=100e-15), frames=window,
+                      config=model.Config(window=window), estimator=estimator)
+    assert first.posted and first.b1 != 0
+    assert result.flags == model.FLAG_QUIET and not result.posted
+    assert (result.a0, result.b1, result.a2) == (first.a0, first.b1, first.a2)
+    assert result.sequence == first.sequence + 1
+
+
+@pytest.mark.parametrize("window", [16, 128])
+@pytest.mark.parametrize("tone_bin", [125.5, 130.5])
+def test_quarter_rate_tone_posts_false_skew_to_pair_125(tone_bin, window):
+    # The range before the reset KMAX moved to 117 keeps half of the pair power
+    # in the fit and reads the wrong sign of skew.
+    config = model.Config(window=window, kmin=gen_cases.CASE_KMIN, kmax=gen_cases.CASE_KMAX)
+    result = estimate([Tone(tone_bin, 0.7, RESET_FIT_PHASE)], Converter(skew=100e-15), frames=window,
+                      config=config)
+    assert result.posted
+    assert result.moments.S0 > 0.45 * result.moments.PT
+    assert skew_reading(result) - 100.0 < -140.0
+
+
+@functools.lru_cache(maxsize=None)
+def generated_cases():
+    return tuple(gen_cases.build_cases())
+
+
+def test_only_quarter_reset_keeps_the_reset_fit():
+    marked = [case for case in generated_cases() if case.reset_fit]
+    assert [case.name for case in marked] == ["quarter_reset"]
+    assert (marked[0].kmin, marked[0].kmax) == (model.RESET_KMIN, model.RESET_KMAX)
+
+
+def test_quarter_reset_holds_its_first_window():
+    case = next(case for case in generated_cases() if case.name == "quarter_reset")
+    results = case.result_sets()[0]
+    first = results[0]
+    assert len(results) == 3
+    assert first.posted and first.a0 != 0 and first.b1 != 0
+    for result in results[1:]:
+        assert result.flags == model.FLAG_QUIET and not result.posted
+        assert (result.a0, result.b1, result.a2) == (first.a0, first.b1, first.a2)
+
+    old_fit = model.run(case.frames, model.Config(kmin=gen_cases.CASE_KMIN, kmax=gen_cases.CASE_KMAX))
+    assert (old_fit[0].flags, old_fit[0].a0, old_fit[0].b1) == (first.flags, first.a0, first.b1)
+    for result in old_fit[1:]:
+        assert result.posted
+        assert skew_reading(result) - 100.0 < -140.0
+
+
+# ESTIMATES AT THE RESET FIT
+
+OLD_FIT = {"kmin": gen_cases.CASE_KMIN, "kmax": gen_cases.CASE_KMAX}
+NOISE_CONVERTER = Converter(0.005, 150e-15, 8.0e9, 8.2e9)
+
+
+@functools.lru_cache(maxsize=None)
+def noise_frames():
+    return tuple(signals.frames(signals.multitone(60, 0.2, seed=1), NOISE_CONVERTER, 32))
+
+
+@pytest.mark.parametrize("step", range(8))
+def test_tone_inside_the_fit_ignores_the_reset_kmax(step):
+    frames = signals.frames([Tone(50.37, 0.7, 0.3 + step * math.pi / 4)],
+                            Converter(gain=0.01, skew=100e-15), 16)
+    reset = model.run(frames, model.Config())[-1]
+    old = model.run(frames, model.Config(**OLD_FIT))[-1]
+    assert reset.posted
+    assert reset.moments == old.moments
+    assert (reset.flags, reset.a0, reset.b1, reset.a2) == (old.flags, old.a0, old.b1, old.a2)
+
+
+# Pairs 118 to 125 hold 3 % of the fitted pair power of this signal (the tones
+# at bins 137.5 and 138.2), so each reading may move by about that share.
+@pytest.mark.parametrize("scale", [0x0FF, 0x0FC])
+def test_multitone_at_reset_fit_follows_the_old_fit(scale):
+    reset = model.run(list(noise_frames()), model.Config(scale=scale))
+    old = model.run(list(noise_frames()), model.Config(scale=scale, **OLD_FIT))
+    assert len(reset) == len(old) == 2
+    for new, before in zip(reset, old):
+        assert new.flags == before.flags == 0
+        assert 0.95 * before.moments.S0 < new.moments.S0 < before.moments.S0
+        assert abs(as_fraction(new.a0 - before.a0)) < 1e-4
+        assert abs(new.b1 - before.b1) < 0.03 * abs(before.b1)
+        assert abs(new.a2 - before.a2) < 0.03 * abs(before.a2)
+
+
+# The floating-point fit reads the injected mismatch as the regression models
+# it: gain 0.0058 and 466 fs for 0.005 and 150 fs with the bandwidth mismatch.
+# SCALE 0x0FF loses most of the gain image of this signal, so SCALE 0x0FC is
+# used here.
+@pytest.mark.parametrize("fit", [(model.RESET_KMIN, model.RESET_KMAX), (gen_cases.CASE_KMIN, gen_cases.CASE_KMAX)],
+                         ids=["reset", "old"])
+def test_multitone_at_reset_fit_reads_the_mismatch(fit):
+    frames = list(noise_frames())
+    results = model.run(frames, model.Config(scale=0x0FC, kmin=fit[0], kmax=fit[1]))
+    reference = gen_cases.float_estimate(frames, fit[0], fit[1], model.RESET_WINDOW)
+    assert len(results) == 2
+    for result, (a0, b1, _) in zip(results, reference):
+        assert result.flags == 0
+        assert abs(as_fraction(result.a0) - a0) < 0.1 * abs(a0)
+        assert abs(as_fraction(result.b1) - b1) < 0.02 * abs(b1)
 
 
 # SHARE OF THE PAIR POWER

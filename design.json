@@ -80,7 +80,8 @@
       "+test=window",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=spacing"
     ]
   },
   "spec": "doc/spec.rst",

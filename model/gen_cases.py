@@ -44,6 +44,7 @@ class Case:
     switch_scale: int = None
     expected_flags: int = None
     reset_fit: bool = False
+    solves: list = None
 
     def config(self, scale=None):
         return model.Config(self.scale if scale is None else scale,
@@ -63,6 +64,46 @@ class Case:
 def square_frame(bin_count):
     phase = np.cos(2 * math.pi * bin_count * np.arange(signals.FRAME_SAMPLES) / signals.FRAME_SAMPLES)
     return [2047 if v >= 0 else -2048 for v in phase]
+
+
+def with_noise(frames, lsb, seed):
+    generator = np.random.default_rng(seed)
+    noisy = []
+    for frame in frames:
+        noise = generator.integers(-lsb, lsb + 1, len(frame))
+        noisy.append([max(-2048, min(2047, sample + int(step))) for sample, step in zip(frame, noise)])
+    return noisy
+
+
+def limited_divisions(moments, held_a2):
+    """Divisions of a posted window whose quotient is at its limit. The divider
+    skips its 23 steps when the numerator is at least the divisor in magnitude."""
+    shift = max(0, moments.S0.bit_length() - 30)
+    n = model.Moments(*[getattr(moments, name) >> shift for name in moments.names()])
+    d = n.S0 * n.T4 - n.S2 * n.T2
+    if d <= (n.S0 * n.T4) >> 6:
+        divisions = {"a0": (n.R0 - ((held_a2 * n.S2) >> model.RESULT_FRACTION), n.S0)}
+    else:
+        divisions = {"a0": (n.R0 * n.T4 - n.S2 * n.R2, d), "a2": (n.S0 * n.R2 - n.T2 * n.R0, d)}
+    divisions["b1"] = (n.J1, n.L2)
+    return [name for name, (x, y) in divisions.items() if abs(x) >= abs(y)]
+
+
+def solve_paths(results):
+    """The solve of each window as quiet, singular or full, with "at limit" added
+    when one of its quotients is at its limit."""
+    paths = []
+    held_a2 = 0
+    for result in results:
+        if result.flags & model.FLAG_QUIET:
+            paths.append("quiet")
+            continue
+        path = "singular" if result.flags & model.FLAG_SINGULAR else "full"
+        if limited_divisions(result.moments, held_a2):
+            path += " at limit"
+        paths.append(path)
+        held_a2 = result.a2
+    return paths
 
 
 def window_moments(frame, scale):
@@ -237,6 +278,33 @@ def build_cases():
                       spacing=0))
     cases.append(Case("scale_switch", workload, periodic_converter, "tones 32, 64, 96",
                       spacing=0, switch_scale=0x0FE))
+
+    # POST SPACING
+    # One frame a slot from continuous beats, at the reset fit range. The
+    # input drops to one tone after 8 frames, so the first window is a full fit
+    # and the second singular. Only the noise is left for the third, which is
+    # quiet.
+    post_converter = Converter(0.01, 200e-15)
+    two_tones = [Tone(40.3, 700 / 2048, 0.3), Tone(200.7, 600 / 2048, 1.3)]
+    post = signals.frames(two_tones, post_converter, 8)
+    post += signals.frames([Tone(40.3, 900 / 2048, 0.3)], post_converter, 24, start_frame=8)
+    post += [[0] * signals.FRAME_SAMPLES for _ in range(16)]
+    cases.append(Case("post_singular", with_noise(post, 2, seed=21), post_converter,
+                      "tones 40.3, 200.7, then tone 40.3, then noise", kmin=model.RESET_KMIN,
+                      kmax=model.RESET_KMAX, spacing=0, solves=["full", "singular", "quiet"]))
+
+    # A skew of 40 ps is above the 37.4 ps that b1 can hold. With the tones at
+    # bins 40.3 and 90.6 b1 reads 0.88, and with 40.3 and 200.7 its quotient
+    # is at its limit.
+    limit_converter = Converter(0.01, 40e-12)
+    low_tones = [Tone(40.3, 700 / 2048, 0.3), Tone(90.6, 600 / 2048, 1.3)]
+    limit = signals.frames(low_tones, limit_converter, 16)
+    limit += signals.frames(two_tones, limit_converter, 16, start_frame=16)
+    limit += signals.frames(low_tones, limit_converter, 16, start_frame=32)
+    cases.append(Case("post_limit", with_noise(limit, 2, seed=22), limit_converter,
+                      "tones 40.3, 90.6, then 40.3, 200.7, then 40.3, 90.6",
+                      kmin=model.RESET_KMIN, kmax=model.RESET_KMAX, spacing=0,
+                      solves=["full", "full at limit", "full"]))
     return cases
 
 
@@ -372,6 +440,8 @@ def main():
             for results in sets:
                 for result in results:
                     assert result.flags & case.expected_flags, (case.name, result.flags)
+        if case.solves is not None:
+            assert solve_paths(sets[0]) == case.solves, (case.name, solve_paths(sets[0]))
         write_case(case, sets)
         lines += report_lines(case, sets)
         print(case.name, file=sys.stderr)

@@ -15,6 +15,15 @@ module tical_tb;
   localparam int RESPONSE_WAIT = 400;     // fab_clk cycles
   localparam realtime DRIVE_DELAY = 0.1;
   localparam int CAPTURE_LAG = 5;         // core reset release to capture phase 0
+  localparam int SLOT_LAG = CAPTURE_LAG + 3;  // core reset release to the first slot start
+  localparam int FRAME_PHASE = 249;       // capture phase in which a freed bank takes a beat
+  localparam int POST_SPACING = 4096;     // clk cycles between posts, at least
+  localparam int POST_LATENCY = 1244;     // slot start of a window's last frame to coef_valid
+  // The first estimate word follows the post by the result handshake and the
+  // packet start, 21 to 25 cycles as measured over the phases of fab_clk. The
+  // range adds two cycles on either side.
+  localparam int ESTIMATE_LAG_MIN = 19;
+  localparam int ESTIMATE_LAG_MAX = 27;
 
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ = 4'd2;
@@ -607,6 +616,8 @@ module tical_tb;
   logic [32:0] sts_hold_word = '0;
   int packets_seen = 0;
   logic [31:0] packet_log [$];   // type in bits 31:28, sequence or tag below
+  longint packet_cycle = 0;       // clk cycle of the packet's first word
+  longint estimate_cycles [$];
   bit sts_waiting = 1'b0;         // sts_valid high and not taken
 
   always @(negedge fab_clk) begin
@@ -649,6 +660,8 @@ module tical_tb;
 
   function automatic void status_word(logic [31:0] data, logic last);
     int length;
+    if (packet_words == 0)
+      packet_cycle = cycle;
     packet[packet_words] = data;
     packet_words++;
     length = packet[0][31:28] == 4'd1 ? 2 : packet[0][31:28] == 4'd2 ? 4 : 0;
@@ -675,6 +688,7 @@ module tical_tb;
       responses.push_back(response);
     end else begin
       packet_log.push_back({4'd2, 12'h0, packet[0][15:0]});
+      estimate_cycles.push_back(packet_cycle);
       sb_estimate(packet[0], packet[1], packet[2], packet[3]);
     end
     packet_words = 0;
@@ -934,6 +948,7 @@ module tical_tb;
 
   // SAMPLE BUS
   int frames_sent = 0;
+  longint frame_end_cycles [$];  // cycle of each frame's last beat
   bit input_stop = 1'b0;
   bit input_busy = 1'b0;
 
@@ -953,6 +968,8 @@ module tical_tb;
     for (int beat = 0; beat < 32; beat++) begin
       adc_valid = 1'b1;
       adc_data = beats[frame * 32 + beat];
+      if (beat == 31)
+        frame_end_cycles.push_back(cycle);
       clk_step();
     end
     adc_valid = 1'b0;
@@ -1724,6 +1741,115 @@ module tical_tb;
     reg_read(ADDR_FIT);
   endtask
 
+  // POST SPACING
+  // One frame a slot from continuous beats. Frame 0 ends in capture phase 248
+  // and frame 1 follows at once into the other bank. Every later frame starts
+  // in capture phase 249, the first cycle after its bank is freed. The beats
+  // between frames come while both banks are full and carry random data, which
+  // the core must drop.
+  task automatic stream_slots();
+    input_stop = 1'b0;
+    input_busy = 1'b1;
+    wait_phase(FRAME_PHASE - 32);
+    for (int frame = 0; frame < case_frames; frame++) begin
+      for (int beat = 0; beat < 32; beat++) begin
+        adc_valid = 1'b1;
+        adc_data = beats[frame * 32 + beat];
+        if (beat == 31)
+          frame_end_cycles.push_back(cycle);
+        clk_step();
+      end
+      frames_sent++;
+      if (frame > 0) begin
+        repeat (SLOT - 32) begin
+          adc_data = noise_beat();
+          clk_step();
+        end
+      end
+    end
+    while (!input_stop) begin
+      adc_data = noise_beat();
+      clk_step();
+    end
+    adc_valid = 1'b0;
+    adc_data = noise_beat();
+    input_busy = 1'b0;
+  endtask
+
+  // first slot start at least 5 cycles after a frame's last beat
+  function automatic longint frame_slot(longint last);
+    longint first = core_release_cycle + longint'(SLOT_LAG);
+    return first + (last + 5 - first + longint'(SLOT) - 1) / longint'(SLOT) * longint'(SLOT);
+  endfunction
+
+  function automatic longint window_slot(int window);
+    return frame_slot(frame_end_cycles[(window + 1) * case_window - 1]);
+  endfunction
+
+  function automatic void check_post_times();
+    for (int i = 1; i < post_cycles.size(); i++) begin
+      if (post_cycles[i] - post_cycles[i - 1] < longint'(POST_SPACING))
+        fail($sformatf("posts %0d and %0d are %0d cycles apart, under %0d", i - 1, i,
+                       post_cycles[i] - post_cycles[i - 1], POST_SPACING));
+    end
+
+    for (int i = 0; i < post_cycles.size(); i++) begin
+      int window = post_window(0, i);
+      longint latency;
+      if (window < 0)
+        continue;
+      latency = post_cycles[i] - window_slot(window);
+      $display("%s %s: window %0d posted %0d cycles after the slot start of its last frame", test_name, case_name,
+               window, latency);
+      if (latency != longint'(POST_LATENCY))
+        fail($sformatf("window %0d posted %0d cycles after the slot start of its last frame, expected %0d", window,
+                       latency, POST_LATENCY));
+    end
+
+    // Quiet windows post nothing, but their estimates keep the same time.
+    for (int window = 0; window < estimate_cycles.size() && window < plan_windows; window++) begin
+      longint lag = estimate_cycles[window] - window_slot(window) - longint'(POST_LATENCY);
+      $display("%s %s: window %0d estimate %0d cycles after its post time", test_name, case_name, window, lag);
+      if (lag < longint'(ESTIMATE_LAG_MIN) || lag > longint'(ESTIMATE_LAG_MAX))
+        fail($sformatf("window %0d estimate %0d cycles after its post time, expected %0d to %0d", window, lag,
+                       ESTIMATE_LAG_MIN, ESTIMATE_LAG_MAX));
+    end
+  endfunction
+
+  task automatic run_post_case(string name);
+    load_case(name);
+    core_reset(CORE_RESET_MIN + $urandom_range(16, 0));
+    after_core_reset();
+    configure_case();
+    wait_cycles(SETTLE);
+    plan_case(case_windows, 1'b0);
+    frames_sent = 0;
+    post_cycles.delete();
+    estimate_cycles.delete();
+    frame_end_cycles.delete();
+    if (case_spacing == 0) begin
+      fork
+        stream_slots();
+      join_none
+      #0;
+      wait_plan(case_limit(case_frames));
+      stream_stop();
+    end else begin
+      send_frames(0, case_frames, 1'b0);
+      wait_plan(case_limit(0));
+    end
+    plan_commit();
+    check_post_times();
+  endtask
+
+  // power_r2 is a full fit with four normalization shifts and no quotient at
+  // its limit, which is the longest solve, so it checks that no post is late.
+  task automatic run_spacing();
+    run_post_case("post_singular");
+    run_post_case("post_limit");
+    run_post_case("power_r2");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1773,6 +1899,7 @@ module tical_tb;
       "fab_reset":  run_fab_reset();
       "both_reset": run_both_reset();
       "reset_fit":  run_reset_fit();
+      "spacing":    run_spacing();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -398,3 +398,15 @@ def test_under_an_eighth_of_the_pair_power_is_held():
     assert posted.b1 != 0
     assert result.flags == model.FLAG_QUIET and not result.posted
     assert (result.a0, result.b1, result.a2) == (0, 0, 0)
+
+
+# POST SPACING CASES
+
+def test_post_cases_take_each_solve_path():
+    cases = {case.name: case for case in generated_cases() if case.solves is not None}
+    paths = {name: gen_cases.solve_paths(case.result_sets()[0]) for name, case in cases.items()}
+    assert paths == {"post_singular": ["full", "singular", "quiet"],
+                     "post_limit": ["full", "full at limit", "full"]}
+    limited = cases["post_limit"].result_sets()[0]
+    assert [result.b1 for result in limited].count(model.RESULT_LIMIT) == 1
+    assert limited[1].b1 == model.RESULT_LIMIT

@@ -437,8 +437,9 @@ conditions, and the chip's use of the block should keep to them:
 * Power at more than one frequency for the bandwidth term. A single tone
   gives a singular fit, which holds ``a2`` (flag bit 1).
 * SCALE set to the signal level, so that nothing saturates (flag bit 0) and
-  weak bins keep their products. A 60-tone signal at 0.2 of full scale reads a
-  gain of -0.0002 for 0.005 at SCALE 0x0FF, and 0.0055 at 0x0FC.
+  weak bins keep their products. The specification (Results and constants)
+  gives the gain that 60 tones at 0.2 of full scale read at SCALE 0x0FF and
+  0x0FC.
 
 The skew reading includes the group-delay difference of the two channels'
 bandwidths, because their phase difference reads as skew. With the model's

@@ -70,8 +70,13 @@ At the end of a window that is not quiet, ``coef_gain``, ``coef_skew`` and
 rises, and ``coef_valid`` is high for exactly that cycle. The values hold until
 the next post. A singular fit posts with ``coef_bw`` unchanged. A quiet window
 (specification, Regression) posts nothing. After a core reset the values are zero and ``coef_valid`` is
-low. Posts are at least 4,096 cycles apart (16 frames of 256 cycles). The
-correction block always accepts, so there is no ready.
+low. ``coef_valid`` rises 1,244 ``clk`` cycles after the start of the frame
+slot that takes the window's last frame, for every window. Slots start on the
+8th ``clk`` edge after ``rst_n`` rises and every 256 cycles after that, and a
+frame whose last beat is in cycle ``c`` is taken by the first slot that starts
+at ``c + 5`` or later (specification, Frame schedule). Posts are therefore at
+least 4,096 cycles apart (16 frames of 256 cycles). The correction block
+always accepts, so there is no ready.
 
 Packet streams
 --------------
@@ -169,12 +174,14 @@ Status ordering and back-pressure
 
 The status stream sends one packet at a time, with at least one idle cycle
 (``sts_valid`` low) between packets. When the stream is idle, a waiting
-response goes ahead of a waiting estimate. An estimate packet is frozen from
-the first cycle its ``sts_valid`` is high until its last word transfers. A newer
-estimate waits in a pending register. If an estimate arrives while the pending
-register holds one that has not started, the newer estimate replaces it, the
-drop counter (DROPS) increments, saturating at 65,535, and the newer estimate
-carries flag bit 3. Estimates that arrive while the fabric is in reset are lost
+response goes ahead of a waiting estimate. On an idle stream, ``sts_valid`` of
+the response rises on the first edge after the one on which the request's
+last word transfers. An estimate packet is frozen from the first cycle its
+``sts_valid`` is high until its last word transfers. A newer estimate waits
+in a pending register. If an estimate arrives while the pending register holds
+one that has not started, the newer estimate replaces it, the drop counter
+(DROPS) increments, saturating at 65,535, and the newer estimate carries flag
+bit 3. Estimates that arrive while the fabric is in reset are lost
 and not counted.
 
 Registers
@@ -198,12 +205,13 @@ address name       type reset          fields
 0x05    ID         RO   0x54494341     constant
 ======= ========== ==== ============== ===================================================
 
-A setting applies from the first frame slot that starts after the snapshot
-that holds it. ENABLE and SCALE act per frame, and a frame never runs under
-two SCALE settings. WINDOW, KMIN and KMAX are taken at a window's first frame
-and hold for that window. Clearing ENABLE abandons the open window (no result
-and no estimate), and the first valid frame after ENABLE is set again starts a
-new window with sequence numbers running on.
+A write takes effect on the ``fab_clk`` edge on which its data word
+transfers. A setting applies from the first frame slot that starts after the
+snapshot that holds it. ENABLE and SCALE act per frame, and a frame never runs
+under two SCALE settings. WINDOW, KMIN and KMAX are taken at a window's first
+frame and hold for that window. Clearing ENABLE abandons the open window (no
+result and no estimate), and the first valid frame after ENABLE is set again
+starts a new window with sequence numbers running on.
 
 Requests that meet
 ------------------
@@ -300,11 +308,12 @@ A fabric reset alone (``fab_rst_n`` low, ``rst_n`` high):
   estimate is lost, and estimates that arrive during the reset are lost and
   not counted.
 * The core keeps estimating with its last snapshot, and the coefficient port
-  posts as usual. The first snapshot after the release, within one frame slot
-  and the handshake, takes the registers as they are then, which is normally
-  their reset values. ENABLE then clears in the core and the open window is
-  abandoned. Capture resumes with the first snapshot after software has
-  written the registers again.
+  posts as usual. The first snapshot request after the release is made at the
+  first slot start after the core sees the fabric out of reset, and the
+  snapshot (specification, Crossings) takes the registers as they are then,
+  which is normally their reset values. ENABLE then clears in the core and
+  the open window is abandoned. Capture resumes with the first snapshot after
+  software has written the registers again.
 
 Both resets together discard everything that each discards alone. They may
 rise in either order. Until the fabric is out of reset the core takes no

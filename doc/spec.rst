@@ -530,9 +530,13 @@ limited to ``2^23 - 1``. The quiet and singular tests keep every divisor above
 zero. The cross and skew sums can exceed ``S0`` slightly, so the solver keeps
 32 bits of each normalized sum. Every product above is exact (at most 62 bits after
 normalization). One shared sequential multiplier and divider solve the
-equations in 562 cycles from the moment check to the post (about 575 from the
-last sum), well inside the 4,096 cycles of the shortest window. Each step on
-the shared adder takes two cycles.
+equations, and each step on the shared adder takes two cycles. The longest
+solve, a full fit with four normalization shifts, needs 562 cycles from the
+moment check to the post. A singular fit, a quotient at its limit and every
+shift fewer need less, so the solver waits for a fixed post time. Every
+window, quiet ones included, posts exactly 564 cycles after its moment check
+(about 577 after its last sum), and posts are spaced as the windows are, at
+least 4,096 cycles apart.
 
 Results and constants
 ---------------------
@@ -558,14 +562,26 @@ channels of bandwidth ``fA`` and ``fB`` give, for bandwidths well above half
 the sample rate, ``a2 = (1/16) ((fs / fB)^2 - (fs / fA)^2)``. Their phase
 difference reads as skew.
 
-The 12-bit twiddle table sets a floor under the skew estimate. A clean tone at
-bin 40.3 reads 6 to 18 fs of skew, depending on its phase, where a
-floating-point fit of the same samples reads under 2 fs. The 20-bit products
-keep the top bits of each 32-bit product, so weak bins lose their cross
-products. SCALE must be set to the signal level: a dense multitone of 60 tones at
-0.2 of full scale (RMS) reads a gain of -0.0002 for 0.005 injected at SCALE 0x0FF, and
-0.0055 at SCALE 0x0FC. These figures come from the reference model's case
-report (``python3 model/gen_cases.py``).
+The 12-bit twiddle table sets a floor under the skew estimate. With no
+mismatch, a clean tone at bin 40.3 and 0.7 of full scale reads -17.6 to
+-5.9 fs of skew in a window of 16 frames, depending on its phase, where a
+floating-point fit of the same samples reads at most 2.2 fs. At 0.4 of full
+scale the same tone reads -36.1 to 0.0 fs. Both ranges are taken over 24
+phases at the reset SCALE and fit range, and frames back to back read the
+same as frames at the sustained rate (4,096 samples apart). Other levels and
+frame timings read differently. At 0.2 of full scale the tone reads -120.3 to
+24.1 fs, and with frames 320 cycles apart, which all start at the same tone
+phase, it reads -54.1 to 12.0 fs at 0.4 of full scale.
+
+The 20-bit products keep the top bits of each 32-bit product, so weak bins
+lose their cross products, and SCALE must be set to the signal level. The
+tone set of case ``noise_mismatch`` is 60 tones at 0.2 of full scale (RMS),
+seed 1 of the model's multitone generator, with a gain error of 0.005, 150 fs
+of skew and channels of 8.0 and 8.2 GHz. In its first window of 16 frames at
+pairs 2 to 117 it reads a gain of -0.0001 at SCALE 0x0FF and 0.0055 at SCALE
+0x0FC. Seeds 2 to 6 of the same generator read 0.0003 to 0.0015 at 0x0FF and
+0.0055 to 0.0060 at 0x0FC. The figures of these two paragraphs come from
+the reference model's floor report (``python3 model/floor_report.py``).
 
 Frame schedule
 --------------
@@ -695,17 +711,19 @@ fab_rst_n 8 ``fab_clk`` cycles (32 ns),  3 + 3 + 2 fabric edges, and 3 core
 A reset takes hold in its domain at most 6 edges after the port falls, and the
 domain leaves it 6 edges after the port rises. The first transfer after a
 reset is accepted from then on: ``cfg_ready`` rises. Capture accepts beats
-once the first configuration snapshot has reached the core, 20 to 24 core
-edges after the core reset ends.
+once the first configuration snapshot has reached the core, after the 20th
+to the 24th ``clk`` edge after ``rst_n`` rises.
 
 Crossings
 ---------
 
-* Configuration snapshot, fabric to core: once in every frame slot the core
-  toggles a request. The fabric copies its registers into a holding register
-  and toggles the acknowledge. The core copies the holding register when the
-  synchronized acknowledge changes. The holding register is stable while the
-  request is open, so the copy is a qualified crossing.
+* Configuration snapshot, fabric to core: the core requests a snapshot at
+  each slot start while none is open, by toggling a request. The fabric
+  copies its registers into a holding register and toggles the acknowledge.
+  The core copies the holding register when the synchronized acknowledge
+  changes, and the copy reaches the core 12 to 16 cycles after the slot
+  start, depending on the phase of ``fab_clk``. The holding register is
+  stable while the request is open, so the copy is a qualified crossing.
 * Results, core to fabric: at a post the core writes the results and flags into
   a holding register and toggles a request. The fabric copies them into its
   pending estimate and toggles the acknowledge. Posts are at least 4,096 cycles

@@ -158,8 +158,7 @@ early:
 
 # SIGN-OFF
 # The sign-off command and every own check run even when one fails, and the
-# target fails at the end if any did. Release 1.0 comes first, then the ECO
-# of release 1.1 on its final database (mk/eco1.mk).
+# target fails at the end if any did.
 FINAL_ODB := $(RESULTS)/6_final.odb
 OWN_CHECKS := xcheck scan-sim scan-sim-selftest bank-order fanout slvt stage-report clock-report
 OWN_CHECK_VARS := CHECKS_RESULTS=$(RESULTS) SCAN_ODB=$(FINAL_ODB) FANOUT_ODB=$(FINAL_ODB) \
@@ -172,7 +171,6 @@ signoff: finish
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -6,10 +6,6 @@ create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk fab_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
 
-# MODE
-# Scan shift holds the shift enable high.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -47,6 +43,16 @@ set_input_delay {*}$fabric -max $budget $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max $budget $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Scan enable
+# scan_en is left free, so that its network to every scan flop and clock gate
+# is timed from the port. It reaches both domains, so it is launched on both
+# clocks. Each launch is timed to its own domain only, because the other
+# clock's launch times the same pins within that domain.
+set_input_delay {*}$fabric -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously at the port and reach their domain

@@ -108,7 +108,7 @@ stage-report-selftest:
 
 # A copy with one flop's clock pin cut must fail on exactly that sink, and a
 # copy with 49 loads behind a repair buffer and a clock inverter must put the
-# flop over the fanout limit.
+# flop over the fanout limit, once with gate inputs and once with scan inputs.
 SELFTEST_FLOP ?= u_xspec/pipe_enable
 CLOCK_SELFTEST = $(CHECKS_DIR)/clock-selftest
 clock-report-selftest:
@@ -147,6 +147,18 @@ fanout-selftest:
 		echo "FANOUT SELFTEST PASS: $$(awk '{print $$3 " is listed at " $$1 " sinks"}' $(FANOUT_SELFTEST)/listed.txt)"; \
 	else \
 		echo "FANOUT SELFTEST FAIL: $(SELFTEST_FLOP) is not listed over the limit"; exit 1; \
+	fi
+	openroad -exit -no_init -python scripts/mutate_layout.py fanout $(FANOUT_ODB) \
+		$(FANOUT_SELFTEST)/scan_loaded.odb --flop $(SELFTEST_FLOP) --loads 0 --scan-loads 49
+	@if TICAL_ODB=$(FANOUT_SELFTEST)/scan_loaded.odb TICAL_REPORT=$(FANOUT_SELFTEST)/scan_report.txt \
+		openroad -no_init -exit scripts/fanout_report.tcl > $(FANOUT_SELFTEST)/scan_run.log 2>&1; then \
+		echo "FANOUT SELFTEST FAIL: the report passed with 49 added scan inputs"; exit 1; \
+	fi
+	@if sed -n '/^Flops over/,/^$$/p' $(FANOUT_SELFTEST)/scan_report.txt | grep -F '$(SELFTEST_FLOP)' \
+		> $(FANOUT_SELFTEST)/scan_listed.txt; then \
+		echo "FANOUT SELFTEST PASS: with 49 scan inputs added, $$(awk '{print $$3 " is listed at " $$1 " sinks"}' $(FANOUT_SELFTEST)/scan_listed.txt)"; \
+	else \
+		echo "FANOUT SELFTEST FAIL: $(SELFTEST_FLOP) is not listed over the limit with 49 scan inputs"; exit 1; \
 	fi
 
 checks: xcheck fanout slvt scan-sim stage-report clock-report

@@ -4,7 +4,7 @@
 # script adds the hierarchy, the clock network and the registers' activity
 # from the final database, and checks that its rows add up to sign-off's
 # power figure and placed cell count.
-POWER_LEVEL ?= $(if $(filter eco1,$(VARIANT)),tical_eco1,tical)
+POWER_LEVEL ?= tical
 POWER_SIGNOFF ?= build/signoff/$(POWER_LEVEL)
 POWER_OUT ?= build/power/$(POWER_LEVEL)
 # The macros' Liberty models are the ones that the flow reads (flow/config.mk).

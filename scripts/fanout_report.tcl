@@ -129,9 +129,9 @@ proc datapath_pattern {name patterns} {
 }
 
 # Sinks of a net through buffers and inverters, which include the repair
-# buffers (hold, rebuffer, split) and the clock inverters. Scan inputs are left
-# out, because stitching adds one to every flop and shift is not timed at speed.
-# Clock nets belong to the tree and are not walked.
+# buffers (hold, rebuffer, split) and the clock inverters. A scan input counts
+# like any other pin, because stitching hangs the next flop's SI on a flop's
+# functional output net. Clock nets belong to the tree and are not walked.
 proc sink_count {net} {
   set count 0
   set queue [list $net]
@@ -152,7 +152,7 @@ proc sink_count {net} {
             lappend queue [$output getNet]
           }
         }
-      } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+      } else {
         incr count
       }
     }

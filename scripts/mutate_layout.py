@@ -37,15 +37,21 @@ def unclock(flop):
 
 
 # The loads hang behind a repair buffer and a clock inverter, so that the count
-# only reaches them when the report walks through both.
-def fanout(db, block, flop, loads):
+# only reaches them when the report walks through both. Scan loads are flops
+# with only their SI pin on the net, as stitching connects them.
+def fanout(db, block, flop, loads, scan_loads):
     first = odb.dbNet_create(block, "selftest_hold_out")
     second = odb.dbNet_create(block, "selftest_split_out")
     add_cell(db, block, "BUFx2_ASAP7_75t_L", "hold_selftest", output_net(flop), first)
     add_cell(db, block, "CKINVDCx5p33_ASAP7_75t_L", "split_selftest", first, second)
     for index in range(loads):
         add_cell(db, block, "NAND2xp33_ASAP7_75t_L", f"load_selftest_{index}", second)
-    print(f"{flop.getName()} drives {loads} more loads through hold_selftest and split_selftest")
+    scan_master = db.findMaster("SDFHx1_ASAP7_75t_L")
+    for index in range(scan_loads):
+        scan_flop = odb.dbInst_create(block, scan_master, f"scan_load_selftest_{index}")
+        scan_flop.findITerm("SI").connect(second)
+    print(f"{flop.getName()} drives {loads} more loads and {scan_loads} more scan inputs "
+          "through hold_selftest and split_selftest")
 
 
 def main():
@@ -55,6 +61,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--flop", required=True, help="instance name without the cell suffix")
     parser.add_argument("--loads", type=int, default=49)
+    parser.add_argument("--scan-loads", type=int, default=0)
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -64,7 +71,7 @@ def main():
     if args.kind == "unclock":
         unclock(flop)
     else:
-        fanout(db, block, flop, args.loads)
+        fanout(db, block, flop, args.loads, args.scan_loads)
     odb.write_db(db, args.target)
 
 

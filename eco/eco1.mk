@@ -1,4 +1,6 @@
 # ECO 1 (RELEASE 1.1)
+# These rules ran from mk/ at 0dab5e6, where rtl/ still held release 1.0.
+# The tree now carries the patch, so they run only at that commit.
 # The patch changes a copy of the sources. Its RTL is synthesized as variant
 # eco1 with the release's flow, cones.py finds the cells that differ, and
 # eco/eco1.tcl puts them into the release's final database. Copies and the

@@ -364,7 +364,7 @@ listed under the row.
      - the quarter-rate sweep over bins 116 to 140 (``make eco1-sweep``);
        model tests of tones at bins 125.5 and 130.5 over 16 and 128 frames at
        both ranges, of a tone and a multitone at the new range against the
-       old one; bench run ``reset_fit`` (case ``quarter_reset``: a posted
+       old one; bench run ``spacing`` (case ``quarter_reset``: a posted
        window, then two quiet ones with its results held, FIT never written);
        sign-off level ``tical_eco1`` on the ECO's layout.
 
@@ -400,14 +400,49 @@ The review of the change gave these findings:
 * Remark: the test that only ``quarter_reset`` runs at the reset range stays,
   since no second case was added.
 
-Findings on the release 1.2 power plan
+Findings on release 1.2
+-----------------------
+
+Release 1.2 fixes three faults of release 1.1 in one new layout: posts that
+came closer than 4,096 cycles when the solve time changed between windows,
+a scan enable that no mode timed, and control flops that reached 49 sinks
+with the scan input that stitching adds (runs/release-1.2.rst). One
+reviewer who had no part in the change read the RTL and constraint diffs
+against the specification and worked cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Case ``quarter_reset``, the only case at the reset fit range with FIT
+       never written, ran in bench run ``reset_fit`` of level
+       ``tical_eco1`` alone. With that level out of the build and sign-off
+       allowing 12 bench runs, no run called it.
+     - moderate
+     - Bench run ``spacing`` starts with it, right after the power-up reset.
+     - bench run ``spacing``
+
+The reviewer found no way for two posts to come closer than 4,096 cycles: a
+window's sums arrive only with its last frame, at least 4,776 cycles after
+the previous window's last slot start, and a core reset clears the state and
+the solve counter together. The split register takes were found equivalent
+to the whole-word takes, and OpenSTA on the clock-tree database showed the
+shift constraints time ``scan_en`` in both domains, with no path cut but the
+other clock's launch. As a remark, the regression's clock gate now stays
+open for up to 560 more cycles a quiet window and about 250 a singular one.
+
+Findings on the release 1.3 power plan
 --------------------------------------
 
-The power-recovery plan for release 1.2 (run record of 2026-12-27, power by
+The power-recovery plan for release 1.3 (run record of 2026-12-27, power by
 unit) was read by one reviewer who had only the requirements, the
 specification, the plan and the power report. No RTL has changed yet, so
 each row is covered by the plan as it now stands and by the checks that
-release 1.2 must add.
+release 1.3 must add.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +505,7 @@ release 1.2 must add.
      - Candidate 3's ceiling is 2.2 mW, counted as 1.0 mW. The window's
        effect is listed among the plan's weaknesses.
      - the plan's candidate 3 and weaknesses
-   * - Once release 1.2's limits change the lock, ``make signoff`` of the
+   * - Once release 1.3's limits change the lock, ``make signoff`` of the
        old commit fails its lock item, and nothing compares a rebuild's
        tools with the recorded ones. Tags do not land, only the main line.
      - moderate
@@ -478,10 +513,10 @@ release 1.2 must add.
        hash of each limits file. A rebuild is judged against its own
        commit's limits and reported as not exact when the tools differ.
      - the plan's How the repository carries releases
-   * - Release 1.2 is a new implementation with no [frozen] table, so "keeps
+   * - Release 1.3 is a new implementation with no [frozen] table, so "keeps
        the LEF" is claimed for every candidate and checked for none.
      - moderate
-     - Release 1.2's sign-off level gets a [frozen] table of ports, pin
+     - Release 1.3's sign-off level gets a [frozen] table of ports, pin
        shapes, pin order and outline, started from release 1.1's final
        database as its recorded commit rebuilds it.
      - the plan's How the repository carries releases

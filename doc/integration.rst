@@ -108,7 +108,7 @@ capture, spectrum buffer, packets   1.32    1.7%   west channel, north strip
 
 The SRAM figures are estimates from typical-only views whose clock pins cost
 the same energy with the enables low; the specification's section Power
-gives the plan to lower them in release 1.2.
+gives the plan to lower them in release 1.3.
 
 Clocks
 ------
@@ -246,10 +246,12 @@ mode and corner, one session reads the final database with that corner's
 Liberty and SPEF, reads the mode's SDC as sign-off does (built tree and
 propagated clocks) and writes it back with ``write_sdc``. The views hold plain
 numbers, with no ``source`` line and no procedure, and begin with their units
-line (ps and fF, as the ASAP7 Liberty files). Both modes hold ``scan_en`` by
-case analysis, low in func and high in shift. The flow's own reading, which
-leaves ``scan_en`` free so that shift paths get hold repair, is not in the
-views. Every clock, uncertainty, case analysis, driver, load, derate, port
+line (ps and fF, as the ASAP7 Liberty files). The func views hold
+``scan_en`` low by case analysis. The shift views leave it free and launch it
+on both clocks with the 4 ns shift budget, so that its network to every scan
+enable and clock-gate test enable is timed. The flow's own reading, which
+leaves ``scan_en`` free in func so that shift paths get hold repair, is not
+in the views. Every clock, uncertainty, case analysis, driver, load, derate, port
 delay and exception of the source SDC is in each view, as the read-back below
 shows.
 

@@ -742,7 +742,9 @@ Every flop is a scan flop (SDFH). There are 16 chains, split by clock domain so
 that no lock-up latch is needed: chains 0 to 14 in the ``clk`` domain and chain
 15 in the ``fab_clk`` domain, balanced in length within each domain. The scan
 ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched
-after placement. No chain ends on a synchronizer's first stage.
+after placement. No chain ends on a synchronizer's first stage. Shift mode
+times ``scan_en`` from the port to every scan enable and clock-gate test
+enable, launched on both clocks with the 4 ns shift budget.
 
 Floorplan
 ---------
@@ -881,8 +883,8 @@ pulses in every cycle while the enables are high in 11% to 50% of cycles.
 Of the registers' 10.68 mW internal power, 8.05 mW is clock pulses that leave
 the value unchanged.
 
-Release 1.2 is planned as a power recovery inside the released abstract (the
-same LEF). Its targets are a sign-off power of at most 60.0 mW on the same
+Release 1.3 is planned as a power recovery inside the released abstract (the
+same LEF), from the measurement of release 1.1 above. Its targets are a sign-off power of at most 60.0 mW on the same
 workload, from gating each SRAM clock pin by its enable (19.7 to 20.0 mW
 under the models), and at most 28.5 mW for the logic and clock without the
 SRAMs (31.85 mW now), from circular buffers for the flop delay lines of BF3 to
@@ -915,3 +917,12 @@ start cell but the six gates that fed the two changed register inputs, which
 are removed and named as exceptions. It leaves out the netlist and its
 logic, because those two inputs get 20 new gates, and the base layers,
 because the fill gives way around the new and removed gates.
+
+Release 1.2 is a new layout of the sources in the tree, which carry the patch
+of release 1.1, the fixed post time above, and half copies of every 24-bit
+register take, so that no control flop drives more than 48 sinks with the
+scan input that stitching hangs on its output net. Its shift constraints
+leave ``scan_en`` free. It keeps the frozen outline, floorplan, pin script
+and flow, and its sign-off level is ``tical``. The ECO scripts of release
+1.1 (``eco/``) run at 0dab5e6, the last commit whose ``rtl/`` holds release
+1.0.

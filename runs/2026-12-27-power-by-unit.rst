@@ -1,5 +1,9 @@
-Power and area by unit, and a power-recovery plan for release 1.2
+Power and area by unit, and a power-recovery plan for release 1.3
 =================================================================
+
+The plan was written for release 1.2. That number went to the post-time and
+fanout fix of runs/release-1.2.rst, so the plan below is now for release
+1.3, and its figures are release 1.1's.
 
 Where the power of release 1.1 goes on the workload, and which changes would
 recover it in release 1.2, a power recovery inside the released abstract (the

@@ -110,14 +110,12 @@ sources.VSS = [
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.sync_stage1"]
-modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
 to = ["u_fab_reset_sync.sync_stage1"]
-modes = ["func"]
 reason = "fab_rst_n is asserted asynchronously and released through the fabric reset synchronizer"
 
 [[crossing]]

@@ -160,9 +160,9 @@ early:
 # The sign-off command and every own check run even when one fails, and the
 # target fails at the end if any did.
 FINAL_ODB := $(RESULTS)/6_final.odb
-OWN_CHECKS := xcheck scan-sim scan-sim-selftest bank-order fanout slvt stage-report clock-report
+OWN_CHECKS := xcheck scan-sim scan-sim-selftest bank-order fanout slvt stage-report clock-report scan-enable
 OWN_CHECK_VARS := CHECKS_RESULTS=$(RESULTS) SCAN_ODB=$(FINAL_ODB) FANOUT_ODB=$(FINAL_ODB) \
-	SLVT_ODB=$(FINAL_ODB) STAGE_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB)
+	SLVT_ODB=$(FINAL_ODB) STAGE_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) SCAN_ENABLE_ODB=$(FINAL_ODB)
 
 signoff: finish
 	@failed=""; \

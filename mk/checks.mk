@@ -162,3 +162,36 @@ fanout-selftest:
 	fi
 
 checks: xcheck fanout slvt scan-sim stage-report clock-report
+
+# SCAN ENABLE
+# Shift mode must time scan_en to the scan enables of both domains at SS and
+# FF. The self-test holds scan_en at 1 by case analysis, as the shift SDC of
+# release 1.1 did, and the report must then find no path.
+SCAN_ENABLE_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+SCAN_ENABLE_DIR = $(CHECKS_DIR)/scan-enable
+SCAN_ENABLE_RUN = $(ORFS) run NUM_CORES=$(CHECKS_CORES) TICAL_WORK=$(WORK) \
+	RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=scan_enable \
+	TICAL_ODB=$(SCAN_ENABLE_ODB) TICAL_SPEF=$(basename $(SCAN_ENABLE_ODB)).spef
+
+.PHONY: scan-enable scan-enable-selftest
+
+scan-enable:
+	mkdir -p $(SCAN_ENABLE_DIR)
+	@status=0; for corner in WC BC; do \
+		$(SCAN_ENABLE_RUN) CORNERS=$$corner WORK_HOME=$(SCAN_ENABLE_DIR)/$$corner \
+			TICAL_SDC=$(CURDIR)/constraints/tical_shift.sdc \
+			TICAL_REPORT=$(SCAN_ENABLE_DIR)/scan_enable_$$corner.txt > $(SCAN_ENABLE_DIR)/$$corner.log 2>&1 || status=1; \
+		cat $(SCAN_ENABLE_DIR)/scan_enable_$$corner.txt 2>/dev/null || echo "$$corner: no report"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "SCAN ENABLE FAIL"; exit 1; fi; echo "SCAN ENABLE PASS"
+
+scan-enable-selftest:
+	mkdir -p $(SCAN_ENABLE_DIR)/selftest
+	@if $(SCAN_ENABLE_RUN) CORNERS=WC WORK_HOME=$(SCAN_ENABLE_DIR)/selftest \
+		TICAL_SDC=$(CURDIR)/tests/cases/scan_enable/held_shift.sdc \
+		TICAL_REPORT=$(SCAN_ENABLE_DIR)/selftest/scan_enable.txt > $(SCAN_ENABLE_DIR)/selftest/run.log 2>&1; then \
+		echo "SCAN ENABLE SELFTEST FAIL: the report passed with scan_en held at 1"; exit 1; \
+	fi
+	@grep -q 'no path from scan_en' $(SCAN_ENABLE_DIR)/selftest/scan_enable.txt || \
+		{ echo "SCAN ENABLE SELFTEST FAIL: no missing path reported"; exit 1; }
+	@echo "SCAN ENABLE SELFTEST PASS: $$(grep -c 'no path' $(SCAN_ENABLE_DIR)/selftest/scan_enable.txt) of 4 groups have no path with scan_en held at 1"

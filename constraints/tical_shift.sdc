@@ -47,12 +47,14 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # Scan enable
 # scan_en is left free, so that its network to every scan flop and clock gate
 # is timed from the port. It reaches both domains, so it is launched on both
-# clocks. Each launch is timed to its own domain only, because the other
-# clock's launch times the same pins within that domain.
+# clocks with the same budget. A launch into the other domain is a crossing,
+# and the 0.9 ns crossing bound would count the 4 ns budget, so those paths
+# are bounded to one shift cycle instead. Hold stays cut between the clocks,
+# as for every crossing.
 set_input_delay {*}$fabric -max $budget -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
-set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously at the port and reach their domain

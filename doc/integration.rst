@@ -155,7 +155,7 @@ ports                    clock     delay    delay    setup slack SS / TT / FF (p
 ``cfg_data``,
 ``sts_ready``
 ``cfg_ready``, ``sts_*`` fab_clk   2000 out 0 out    1800.5 / 1853.0 / 1883.0      88.9 / 60.5 / 43.4
-``scan_in``, ``scan_en`` clk       376 in   0 in     307.8 / 373.9 / 410.2         12.3 / 9.0 / 7.3
+``scan_in``              clk       376 in   0 in     307.8 / 373.9 / 410.2         12.3 / 9.0 / 7.3
 (``scan_in[15]`` on
 fab_clk, 1600)
 ``scan_out``             clk       376 out  0 out    284.5 / 345.4 / 379.0         83.8 / 56.2 / 40.6
@@ -170,6 +170,15 @@ leave 375 ps of the 941 ps period to the converter and the wires, and the
 east outputs leave 425 ps to the correction block. Scan ports have 40% of the
 period in each mode (10 ns in shift). The two resets are bounded to 0.9 ns
 from the pin into their synchronizers, with no hold check.
+
+Functional mode holds ``scan_en`` low, so it has no budget there. Shift mode
+launches it on both clocks with a budget of 4,000 ps (40% of 10 ns), to the
+scan enables of 11,985 flops and clock gates on ``clk`` and 388 flops on
+``fab_clk``. On release 1.2 (run ``r12``, ``make scan-enable``) the worst
+setup slack is 2,071.9 ps at SS and 3,598.9 ps at FF, and the worst hold
+slack 103.3 ps at SS and 13.2 ps at FF, all on ``clk``. The network was
+built by the flow's repair as a chain of buffers, which the 10 ns shift
+cycle covers with the 4,000 ps budget.
 
 A chip driver weaker than ``BUFx4`` or a load above 4 fF moves these figures.
 The Liberty models carry the input pin capacitances and the output delays as

@@ -108,8 +108,17 @@ module tical_tb;
     return longint'($realtime * 1000.0 + 0.5);
   endfunction
 
+  // The simulator gives $realtime in whole nanoseconds inside an expression,
+  // which now_ps() does, so post times read it through a variable.
+  function automatic longint stamp_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   // CLOCKS
   real clk_period = 0.941;
+  longint clk_period_ps = 941;  // as the delays round it
 
   initial begin
     real half_high;
@@ -118,6 +127,7 @@ module tical_tb;
       clk_period = 0.941;
     half_high = $floor(clk_period * 500.0) / 1000.0;
     half_low = clk_period - half_high;
+    clk_period_ps = longint'(half_low * 1000.0) + longint'(half_high * 1000.0);
     forever begin
       #(half_low) clk = 1'b1;
       #(half_high) clk = 1'b0;
@@ -200,6 +210,7 @@ module tical_tb;
   bit core_taken = 1'b0;
   bit core_checking = 1'b0;
   longint core_release_cycle = 0;
+  longint core_release_ps = 0;
 
   function automatic bit core_held();
     return core_taken && (!rst_n || core_high <= 6);
@@ -212,6 +223,7 @@ module tical_tb;
     repeat (length) clk_step();
     rst_n = 1'b1;
     core_release_cycle = cycle;
+    core_release_ps = stamp_ps();
     repeat (6) clk_step();
   endtask
 
@@ -225,6 +237,7 @@ module tical_tb;
         repeat (CORE_RESET_MIN) clk_step();
         rst_n = 1'b1;
         core_release_cycle = cycle;
+        core_release_ps = stamp_ps();
       end
       begin
         set_fab_rst(1'b0);
@@ -314,6 +327,7 @@ module tical_tb;
   bit free_check = 1'b0;
   logic [31:0] free_expect [4] = '{32'h0, 32'h0, 32'h0, 32'h0};
   longint post_cycles [$];
+  longint post_ps [$];
   int estimates_seen = 0;
   int posts_seen = 0;
 
@@ -433,6 +447,7 @@ module tical_tb;
     int w;
     posts_seen++;
     post_cycles.push_back(cycle);
+    post_ps.push_back(stamp_ps());
     if (free_mode) begin
       post_t entry;
       // An older estimate can no longer come once the next window posts.
@@ -616,8 +631,8 @@ module tical_tb;
   logic [32:0] sts_hold_word = '0;
   int packets_seen = 0;
   logic [31:0] packet_log [$];   // type in bits 31:28, sequence or tag below
-  longint packet_cycle = 0;       // clk cycle of the packet's first word
-  longint estimate_cycles [$];
+  longint packet_ps = 0;          // time of the packet's first word
+  longint estimate_ps [$];
   bit sts_waiting = 1'b0;         // sts_valid high and not taken
 
   always @(negedge fab_clk) begin
@@ -661,7 +676,7 @@ module tical_tb;
   function automatic void status_word(logic [31:0] data, logic last);
     int length;
     if (packet_words == 0)
-      packet_cycle = cycle;
+      packet_ps = stamp_ps();
     packet[packet_words] = data;
     packet_words++;
     length = packet[0][31:28] == 4'd1 ? 2 : packet[0][31:28] == 4'd2 ? 4 : 0;
@@ -688,7 +703,7 @@ module tical_tb;
       responses.push_back(response);
     end else begin
       packet_log.push_back({4'd2, 12'h0, packet[0][15:0]});
-      estimate_cycles.push_back(packet_cycle);
+      estimate_ps.push_back(packet_ps);
       sb_estimate(packet[0], packet[1], packet[2], packet[3]);
     end
     packet_words = 0;
@@ -948,7 +963,7 @@ module tical_tb;
 
   // SAMPLE BUS
   int frames_sent = 0;
-  longint frame_end_cycles [$];  // cycle of each frame's last beat
+  longint frame_end_ps [$];  // time of each frame's last beat
   bit input_stop = 1'b0;
   bit input_busy = 1'b0;
 
@@ -969,7 +984,7 @@ module tical_tb;
       adc_valid = 1'b1;
       adc_data = beats[frame * 32 + beat];
       if (beat == 31)
-        frame_end_cycles.push_back(cycle);
+        frame_end_ps.push_back(stamp_ps());
       clk_step();
     end
     adc_valid = 1'b0;
@@ -1756,7 +1771,7 @@ module tical_tb;
         adc_valid = 1'b1;
         adc_data = beats[frame * 32 + beat];
         if (beat == 31)
-          frame_end_cycles.push_back(cycle);
+          frame_end_ps.push_back(stamp_ps());
         clk_step();
       end
       frames_sent++;
@@ -1776,29 +1791,43 @@ module tical_tb;
     input_busy = 1'b0;
   endtask
 
-  // first slot start at least 5 cycles after a frame's last beat
+  // Post times come from simulation time rather than the cycle counter. The
+  // simulator has been seen to skip one falling clk edge in the bench's
+  // processes while the design ran on, which left the counter a cycle behind
+  // the design for the rest of the run. A stamp on a falling edge counts as
+  // before it, as the counter reads it there.
+  function automatic longint clk_falls(longint ps);
+    return (ps - 1) / clk_period_ps;
+  endfunction
+
+  function automatic longint release_cycles(longint ps);
+    return clk_falls(ps) - clk_falls(core_release_ps);
+  endfunction
+
+  // first slot start at least 5 cycles after a frame's last beat, both
+  // counted from the release
   function automatic longint frame_slot(longint last);
-    longint first = core_release_cycle + longint'(SLOT_LAG);
+    longint first = longint'(SLOT_LAG);
     return first + (last + 5 - first + longint'(SLOT) - 1) / longint'(SLOT) * longint'(SLOT);
   endfunction
 
   function automatic longint window_slot(int window);
-    return frame_slot(frame_end_cycles[(window + 1) * case_window - 1]);
+    return frame_slot(release_cycles(frame_end_ps[(window + 1) * case_window - 1]));
   endfunction
 
   function automatic void check_post_times();
-    for (int i = 1; i < post_cycles.size(); i++) begin
-      if (post_cycles[i] - post_cycles[i - 1] < longint'(POST_SPACING))
-        fail($sformatf("posts %0d and %0d are %0d cycles apart, under %0d", i - 1, i,
-                       post_cycles[i] - post_cycles[i - 1], POST_SPACING));
+    for (int i = 1; i < post_ps.size(); i++) begin
+      longint spacing = release_cycles(post_ps[i]) - release_cycles(post_ps[i - 1]);
+      if (spacing < longint'(POST_SPACING))
+        fail($sformatf("posts %0d and %0d are %0d cycles apart, under %0d", i - 1, i, spacing, POST_SPACING));
     end
 
-    for (int i = 0; i < post_cycles.size(); i++) begin
+    for (int i = 0; i < post_ps.size(); i++) begin
       int window = post_window(0, i);
       longint latency;
       if (window < 0)
         continue;
-      latency = post_cycles[i] - window_slot(window);
+      latency = release_cycles(post_ps[i]) - window_slot(window);
       $display("%s %s: window %0d posted %0d cycles after the slot start of its last frame", test_name, case_name,
                window, latency);
       if (latency != longint'(POST_LATENCY))
@@ -1807,8 +1836,8 @@ module tical_tb;
     end
 
     // Quiet windows post nothing, but their estimates keep the same time.
-    for (int window = 0; window < estimate_cycles.size() && window < plan_windows; window++) begin
-      longint lag = estimate_cycles[window] - window_slot(window) - longint'(POST_LATENCY);
+    for (int window = 0; window < estimate_ps.size() && window < plan_windows; window++) begin
+      longint lag = release_cycles(estimate_ps[window]) - window_slot(window) - longint'(POST_LATENCY);
       $display("%s %s: window %0d estimate %0d cycles after its post time", test_name, case_name, window, lag);
       if (lag < longint'(ESTIMATE_LAG_MIN) || lag > longint'(ESTIMATE_LAG_MAX))
         fail($sformatf("window %0d estimate %0d cycles after its post time, expected %0d to %0d", window, lag,
@@ -1825,8 +1854,9 @@ module tical_tb;
     plan_case(case_windows, 1'b0);
     frames_sent = 0;
     post_cycles.delete();
-    estimate_cycles.delete();
-    frame_end_cycles.delete();
+    post_ps.delete();
+    estimate_ps.delete();
+    frame_end_ps.delete();
     if (case_spacing == 0) begin
       fork
         stream_slots();
@@ -1844,7 +1874,10 @@ module tical_tb;
 
   // power_r2 is a full fit with four normalization shifts and no quotient at
   // its limit, which is the longest solve, so it checks that no post is late.
+  // The run starts with the reset fit range, before anything writes FIT,
+  // because sign-off allows no further run.
   task automatic run_spacing();
+    run_reset_fit();
     run_post_case("post_singular");
     run_post_case("post_limit");
     run_post_case("power_r2");
@@ -1863,6 +1896,7 @@ module tical_tb;
     repeat (40) clk_step();
     rst_n = 1'b1;
     core_release_cycle = cycle;
+    core_release_ps = stamp_ps();
     set_fab_rst(1'b1);
     wait_fab_exit();
     repeat (8) clk_step();

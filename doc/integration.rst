@@ -9,8 +9,9 @@ release sign-off of the closing run unless another run is named. Release 1.0
 is the final database of the release run, which repeated the closing run
 from a clean checkout and gave byte-identical databases, netlist and text
 views (the GDS and SPEF differ only in their dates). Both sign-offs gave
-SIGNOFF PASS, so the block is signed off at the requirements' targets and
-its views are the ones to integrate.
+SIGNOFF PASS. Releases 1.1 and 1.2 followed, and the sections of the same
+names at the end give what changed in each, with their own figures. Release
+1.2 is the one to integrate.
 
 The eight SRAMs are ASAP7 fakeram and fakeregfile macros, with a LEF and a
 typical-only Liberty view.
@@ -410,6 +411,48 @@ register, inside the 2 ns budget of that port. The top-level trial on the
 1.1 views passed (``make views-top VARIANT=eco1``: worst setup 268.6 ps,
 hold 53.6 ps, and -15.6 ps with the clock-tree spread taken off), so the
 16 ps hold margin above still serves.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function with three fixes:
+every window posts a fixed time after its last frame (interface
+specification, Coefficient port), shift mode times ``scan_en``, and no
+control flop drives more than 48 sinks with its scan input. The outline, pin
+script, floorplan and supply grid are unchanged, so a top that integrates
+1.1 takes 1.2 without a change of floorplan, supply or clocks. Its views
+come from ``make views`` on the final database of run ``r12``
+(runs/release-1.2.rst), and views-check passed on them.
+
+===================== =============================== ===============================
+item                  release 1.1                     release 1.2
+===================== =============================== ===============================
+post time             1,146 to 1,242 cycles after the 1,244 cycles after the slot
+                      slot start of the last frame    start of the last frame, every
+                      for a fit, 945 or 991 for a     window
+                      singular fit
+cells                 100,003 placed                  100,192 placed, 12,302
+                                                      registers
+func setup / hold, SS 14.4 / 14.0 ps                  9.4 / 14.2 ps
+func setup / hold, FF 343.3 / 7.7 ps                  326.9 / 4.5 ps
+shift setup / hold    438.6 / 17.5 ps (SS),           VIEWS_SHIFT
+                      611.9 / 8.0 ps (FF)
+``scan_en`` in shift  held at 1, not timed            timed on both clocks (Port
+                                                      budgets)
+model arcs against    4.44 ps (SS), 2.06 ps (FF)      4.28 ps (SS), 2.00 ps (FF)
+the block's paths
+clock tree            see Clocks                      insertion 346 ps at SS, port
+                                                      registers within 29.7 ps, slew
+                                                      54.3 ps at TT
+IR drop               2.30% (16.1 mV)                 2.31% (16.1 mV)
+power (workload)      78.64 mW                        78.85 mW
+===================== =============================== ===============================
+
+The slack figures are those that views-check reads from each SDC view on
+``tical.v`` and its SPEF. The top-level trial on the 1.2 views passed
+(``make views-top``: worst setup 244.1 ps, hold 61.2 ps, and -3.0 ps with
+the clock-tree spread taken off), so 3 ps of hold margin at the block's
+inputs serves for 1.2 where 1.1 needed 16 ps.
 
 Input conditions for convergent estimates
 -----------------------------------------

@@ -138,6 +138,17 @@ rel11b     5a2c73e, one clean     every     as        as           +7.3,  0     
                                   releases                                                PASS, every own check
                                                                                           passed; tical_eco1
                                                                                           record renewed
+r12        13f7b86 (release 1.2)  placement -6.99     -29.7        n/a    n/a      n/a    clone, make finish
+                                                                                          at 8 threads
+r12        same                   clock     +0.62     0            +15.0  n/a      n/a    after the tree and
+                                  tree                                                    repair
+r12        same                   global    +0.32     0            n/a    0        n/a    19.8% usage
+                                  route
+r12        same                   detailed  n/a       n/a          n/a    n/a      0      44.8 min, 32.6 GB;
+                                  route                                                   8 iterations
+r12        same                   ECO,      +9.39     0            +4.53  n/a      0      ECO round 1 nothing
+                                  signoff                                                 to repair; see
+                                                                                          release-1.2.rst
 ========== ====================== ========= ========= ============ ====== ======== ====== ======================
 
 Hold is not judged before the clock tree. After the tree, WNS and hold are
@@ -185,4 +196,7 @@ Records:
 * release-1.1.rst: runs ``rel11`` and ``rel11b``, both releases' sign-off,
   the record of ``tical_eco1``, the ECO against release 1.0, and the views.
 * 2026-12-27-power-by-unit.rst: the power and area of release 1.1 by unit
-  on run ``rel11b``'s databases, and the power-recovery plan for release 1.2.
+  on run ``rel11b``'s databases, and the power-recovery plan, now for
+  release 1.3.
+* release-1.2.rst: run ``r12``, the new layout of release 1.2 (fixed post
+  time, timed scan enable, fanout with scan inputs) and its sign-off.

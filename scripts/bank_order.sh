@@ -5,7 +5,8 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 tb_dir=${TB_DIR:-$root/tb}
 cases_dir=${CASES_DIR:-tests/cases}
 out=${BANK_DIR:-$root/build/checks/bank-order}
-tests=${BANK_TESTS:-workload tones singular noise long saturation config window core_reset fab_reset both_reset}
+bench_tests=$(python3 -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('$root/design.json'))['bench']['plusargs'] if arg.startswith('+test=')))")
+tests=${BANK_TESTS:-$bench_tests}
 rm -rf "$out"
 mkdir -p "$out"
 

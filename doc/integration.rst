@@ -176,7 +176,7 @@ Functional mode holds ``scan_en`` low, so it has no budget there. Shift mode
 launches it on both clocks with a budget of 4,000 ps (40% of 10 ns), to the
 scan enables of 11,985 flops and clock gates on ``clk`` and 388 flops on
 ``fab_clk``. On release 1.2 (run ``r12``, ``make scan-enable``) the worst
-setup slack is 2,071.9 ps at SS and 3,598.9 ps at FF, and the worst hold
+setup slack is 2,087.3 ps at SS and 3,584.9 ps at FF, and the worst hold
 slack 103.3 ps at SS and 13.2 ps at FF, all on ``clk``. The network was
 built by the flow's repair as a chain of buffers, which the 10 ns shift
 cycle covers with the 4,000 ps budget.
@@ -435,8 +435,8 @@ cells                 100,003 placed                  100,192 placed, 12,302
                                                       registers
 func setup / hold, SS 14.4 / 14.0 ps                  9.4 / 14.2 ps
 func setup / hold, FF 343.3 / 7.7 ps                  326.9 / 4.5 ps
-shift setup / hold    438.6 / 17.5 ps (SS),           VIEWS_SHIFT
-                      611.9 / 8.0 ps (FF)
+shift setup / hold    438.6 / 17.5 ps (SS),           452.6 / 14.2 ps (SS),
+                      611.9 / 8.0 ps (FF)             622.1 / 4.5 ps (FF)
 ``scan_en`` in shift  held at 1, not timed            timed on both clocks (Port
                                                       budgets)
 model arcs against    4.44 ps (SS), 2.06 ps (FF)      4.28 ps (SS), 2.00 ps (FF)

@@ -48,3 +48,63 @@ detailed route                   28,006 to 0 in 9 iterations,  27,248, 3,181, 2,
 ECO stage, round 1               nothing to repair (+14.4,     nothing to repair (setup
                                  hold +5.6 ps)                 +9.39 ps, hold +4.53 ps)
 ================================ ============================= =============================
+
+The synthesized netlist has 97,573 cells, and the placed design 100,192
+standard cells with 12,302 registers (60.54% of the core without fill).
+
+First sign-off
+--------------
+
+``make signoff`` of 38caeab on this layout gave ``SIGNOFF FAIL tical: 26
+passed; failed: crossings, constrained, record``. All three came from shift
+mode, which no longer holds ``scan_en`` at 1:
+
+* crossings: with the scan enables free, the reset ports now reach the D
+  pins of their synchronizers in shift mode too, and the two reset
+  crossings were listed for func alone. They are now listed for every mode.
+* constrained: the first shift SDC cut each clock's launch of ``scan_en``
+  into the other domain with a false path, and sign-off wants every
+  crossing bounded. Those launches are now bounded to 10 ns with
+  ``set_max_delay -ignore_clock_latency`` (worst slack +2,087 ps at SS on
+  the final database), and hold between the clocks stays cut.
+* record: the timed and excepted endpoints, the exception count and the
+  wire length (+2.2%) moved past the record of release 1.0, as a new layout
+  must.
+
+Everything else passed: setup +9.39 ps at SS, hold +4.53 ps at FF, IR drop
+2.31%, power 78.85 mW, clock-pin slew 54.3 ps at TT, func port registers
+within 29.7 ps at SS, mutants 27 of 30 and 19 of 20, coverage 98.98% and
+98.27%, gate-level simulation 24 of 24, drc and lvs. The own checks passed
+on the same database:
+
+================ ================================================================
+check            result
+================ ================================================================
+xcheck           RTL and netlist pass
+scan-sim         16 chains (15 of 794 or 795 flops, one of 388) flushed; self-test
+                 fails on a swapped and a cut chain
+bank-order       11 bench runs (the script's own list, which left out run spacing;
+                 it now takes the bench's list)
+fanout           no control flop over 48 with scan inputs counted; worst 47
+                 (``u_fft/position_cos[7]``, ``position_sin[7]``,
+                 ``u_packet/out_estimate``)
+fanout-selftest  fails with 49 gate inputs and with 49 scan inputs added; the
+                 report of 0dab5e6 passes the copy with 49 scan inputs
+slvt             225 of 100,192 cells (0.2%)
+stage-report     all 106 stages, 74.6% (``u_fft/u_tw2/ir_negative``) to 97.0%
+                 (``u_fft/u_split/pair_data``)
+clock-report     74.6 ps at SS (limit 75), 45.5 ps at FF; register arrivals
+                 90.2 ps apart at SS
+scan-enable      setup +2,087.3 ps (SS), hold +13.2 ps (FF); self-test finds no
+                 path with ``scan_en`` held at 1
+check-floorplan  56.26% at start, 60.54% final
+================ ================================================================
+
+The clock report was also run in shift mode, by hand with the shift SDC on
+the final database: 74.6 ps at SS and 45.5 ps at FF, with 0 unclocked
+sinks, where release 1.0's shift reading found 9,463 gated sinks unclocked
+because the case analysis on ``scan_en`` stopped the clock at the gates.
+
+The worst clock pin at SS (74.6 ps, a LIFO register) is 0.4 ps inside the
+own report's limit, where release 1.1 had 9.3 ps to spare. The tree's
+rules are unchanged, and we did not trace why this leaf is slower.

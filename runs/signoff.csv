@@ -1,20 +1,20 @@
 name,figure,value
 tical,bench_frame_cycles,256
 tical,bench_samples_per_cycle,2
-tical,cell_area_um2,14166.6
+tical,cell_area_um2,14177.5
 tical,core_area_um2,31674.2
 tical,die_area_um2,33262.4
-tical,excepted_endpoints,520
-tical,exceptions,14
+tical,excepted_endpoints,37639
+tical,exceptions,15
 tical,frame_rate,512
-tical,hold_slack_ns,0.007328
-tical,max_delays_ns,0.9
+tical,hold_slack_ns,0.004533
+tical,max_delays_ns,10.9
 tical,period_ns,0.941
-tical,power_mw,78.2883
-tical,setup_slack_ns,0.014413
-tical,synth_cells,96370
-tical,timed_endpoints,50670
-tical,wire_length_um,482962
+tical,power_mw,78.8545
+tical,setup_slack_ns,0.009385
+tical,synth_cells,97573
+tical,timed_endpoints,63187
+tical,wire_length_um,493670
 tical_eco1,bench_frame_cycles,256
 tical_eco1,bench_samples_per_cycle,2
 tical_eco1,cell_area_um2,14144.9

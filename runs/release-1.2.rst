@@ -108,3 +108,43 @@ because the case analysis on ``scan_en`` stopped the clock at the gates.
 The worst clock pin at SS (74.6 ps, a LIFO register) is 0.4 ps inside the
 own report's limit, where release 1.1 had 9.3 ps to spare. The tree's
 rules are unchanged, and we did not trace why this leaf is slower.
+
+Final sign-off
+--------------
+
+After the three fixes to the constraints and the sign-off level, and the
+bench fix below, the same databases were signed off again. No stage ran
+again in any of these.
+
+* ``signoff run signoff/tical.toml --record`` at 0fad134: ``SIGNOFF PASS
+  tical: 28 passed`` (record not compared while recording). It renewed the
+  level's rows in runs/signoff.csv, among them setup 0.009385 ns, hold
+  0.004533 ns, power 78.8545 mW, wire length 493,670 um, 63,187 timed and
+  37,639 excepted endpoints and 15 exceptions (14 before: the shift SDC now
+  bounds the two cross-domain launches of ``scan_en``).
+* ``signoff run signoff/tical.toml --release`` at f1f643c, from a second
+  clone whose build/ links to the same cache folder: ``SIGNOFF PASS tical:
+  29 passed`` (record 18 of 18).
+* ``make signoff`` of f1f643c in the run's clone, beside the release run:
+  the flow's stages were up to date (only the GDS merge step ran again), and
+  it gave ``SIGNOFF PASS tical: 29 passed`` and every own check passed: floorplan 60.54%, four-state run on RTL and netlist, scan shift of 16 chains and its self-test, bank order over 12 bench runs, fanout worst 47, SLVT 0.2%, stages 74.6% to 97.0%, clock report 74.6 ps (SS) and 45.5 ps (FF), scan enable at both corners. It ended with "make signoff: every check passed".
+
+The bench fix: in sign-off's seed, run ``spacing`` (which now starts with
+case ``quarter_reset``) read 1,243 cycles for ``power_r2``. A probe bound
+into the design showed that the Verilator build had skipped one falling
+clk edge (rising edges at 43,661,930 and 43,662,871 ps with no falling edge
+between them in any negedge process), so the bench's negedge cycle counter
+ran one behind the design from there. The design's post stayed 220 cycles
+after its slot start in every window. Run ``spacing`` now takes its cycle
+figures from simulation time, and passes under seeds 1 to 13; release 1.1's
+RTL still fails it (posts 3,849 and 4,050 cycles apart).
+
+Not run or not checked
+----------------------
+
+* No [frozen] comparison with release 1.1, whose database is not on this
+  machine. The ports, pin script, outline and floorplan are unchanged in the
+  sources, and views-check read 373 port bits in the LEF and models.
+* ``make eco-trial`` was not run on this layout, and round 1 of the ECO
+  stage again had nothing to repair.
+* The clock report's worst pin at SS is 0.4 ps inside its 75 ps limit.

@@ -30,7 +30,20 @@ fixes three faults of release 1.1 (runs/release-1.2.rst):
   two half copies, so no control flop drives more than 48 sinks with the
   scan input that stitching adds (worst 47).
 
-SIGNOFF_STATUS
+Run `r12` laid the release out once from a clean clone of 13f7b86
+(`make finish` at 8 threads); the later commits change no stage input, so
+the same databases serve every sign-off below (runs/release-1.2.rst).
+
+- A first `make signoff`, at 38caeab, failed on crossings, constrained and
+  record, all three from shift mode's free `scan_en`: the reset crossings
+  were listed for func alone, the cross-domain launches were cut instead of
+  bounded, and the record was release 1.0's. Each is fixed since.
+- `signoff run signoff/tical.toml --record` at 0fad134 gave SIGNOFF PASS
+  (28 passed) and renewed the level's record in runs/signoff.csv.
+- `signoff run signoff/tical.toml --release` at f1f643c gave SIGNOFF PASS
+  (29 passed, the record 18 of 18), so release 1.2 is signed off.
+- `make signoff` of f1f643c in the run's clone (flow stages up to date)
+  gave SIGNOFF PASS (29 passed) and every own check passed (floorplan, four-state reset run, scan shift and its self-test, bank order over 12 bench runs, fanout, SLVT share, stage window, clock report, scan enable); it ended with "make signoff: every check passed".
 
 Releases 1.0 and 1.1 stay signed off at their commits: release 1.0 from the
 release run (b27cb1f), release 1.1 from run `rel11b` (5a2c73e), which rebuilt
@@ -41,7 +54,7 @@ they run at 0dab5e6, the last commit whose `rtl/` holds release 1.0
 
 ## Targets and results
 
-Release 1.2 figures are from run `r12` (FIGURES_COMMIT); release 1.1 figures
+Release 1.2 figures are from run `r12` (flow at 13f7b86, sign-off at 0fad134 and f1f643c); release 1.1 figures
 from run `rel11b`.
 
 | target | specification | release 1.2 | release 1.1 |
@@ -53,7 +66,7 @@ from run `rel11b`.
 | ECO stage | routed layout judged on its own extraction | round 1 found nothing to repair (setup +9.4 ps, hold +4.5 ps) | 20 cells added, 6 removed |
 | routed timing | met in every mode at SS, TT and FF | func setup +9.4 ps at SS, +269.9 ps at TT, +326.9 ps at FF; hold +4.5 ps at FF, +11.7 ps at TT, +14.2 ps at SS; shift setup +452.6 ps at SS and +622.1 ps at FF, hold as func | func setup +14.4 ps at SS, hold +7.7 ps at FF |
 | scan enable | timed in shift at both corners | 11,985 endpoints on `clk` and 388 on `fab_clk`; setup +2,087.3 ps (SS) and +3,584.9 ps (FF), hold +103.3 ps (SS) and +13.2 ps (FF) | timed in no mode |
-| sign-off | SIGNOFF PASS | SIGNOFF_CELL | SIGNOFF PASS (30 passed) in `rel11b`, and with `--release` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) in `make signoff` of f1f643c and with `--release` (record 18 of 18); SIGNOFF PASS (28 passed) in the record run at 0fad134 | SIGNOFF PASS (30 passed) in `rel11b`, and with `--release` |
 | static IR drop | under 3% per rail | 2.31% (16.1 mV) | 2.30% (16.1 mV) |
 | clock tree at sign-off | clock-pin slew at TT at most 60 ps, port registers within 5% of the period | clock-pin slew 54.3 ps at TT, port registers within 29.7 ps of their mean at SS, skew 83.8 ps, latency 346 ps at SS | 46.6 ps, 26.4 ps, skew 85.7 ps, latency 348 ps |
 | clock tree, own report | every clock-network pin within 75 ps at SS and FF | 74.6 ps at SS (a LIFO register's clock pin, 0.4 ps inside the limit), 45.5 ps at FF; register arrivals 90.2 ps apart at SS; the same in shift mode, with no unclocked sink | 65.7 ps at SS, 49.1 ps at FF (func only) |
@@ -88,13 +101,12 @@ checks (four-state reset run on RTL and netlist, scan shift simulation,
 spectrum bank order, control fanout with scan inputs, SLVT share, stage
 report, clock report, scan enable, floorplan check), each seen to fail on a
 bad input; releases 1.0 and 1.1 signed off at their commits; release 1.2 as
-one new layout RELEASE12_CLOSED; the power and area of release 1.1 by unit
+one new layout (`r12`) with its record renewed, views rebuilt and read back, and its power by unit; the power and area of release 1.1 by unit
 (`make power-units`), and the release 1.3 power plan with its design review;
 and CI.
 
 Open, and weaknesses found:
 
-OPEN_NEW
 - Release 1.3 is a plan only (run record of 2026-12-27 on power by unit,
   with release 1.1's figures). Its first candidate, gating each SRAM clock
   pin by its enable, saves 19.7 to 20.0 mW only under the SRAM models, which
@@ -115,11 +127,15 @@ OPEN_NEW
   it). The core-side reset value of `cfg_kmax` is overwritten by the first
   configuration snapshot before ENABLE can be set, so no run observes it
   (read from the RTL, not simulated).
-- The bench counts cycles on the falling clock edge, and in one run a
-  Verilator build skipped one falling edge while the design saw every
-  rising edge, so the bench's cycle numbers ran one behind from there. Run
-  `spacing` measures its latencies without that counter; the other runs'
-  cycle-based checks still use it.
+- The bench counts cycles on the falling clock edge, and in sign-off's seed
+  of run `spacing` the Verilator build skipped one falling edge while the
+  design saw every rising edge, so the bench's cycle numbers ran one behind
+  from there. Run `spacing` now measures its latencies from simulation time.
+  Other checks still use the counter: the workload run's post spacing, the
+  capture-phase waits that place frames, the reset runs' target cycles and
+  the zero-frame timing of run `config`. The bench's `now_ps()` reads whole
+  nanoseconds in this Verilator, so the guard in `set_fab_rst` against a
+  fabric reset change on a `fab_clk` edge never fires.
 - Bench run `spacing` places each frame in the beats that the core captures,
   with random beats between, rather than playing one continuous record.
   Only b1 reaches its limit in a bench case, and only case `power_r2` has
@@ -185,9 +201,15 @@ of SIGNOFF PASS counts as signed off.
 In run `r12` the stages took, at 8 threads: synthesis to global route
 34 minutes, detailed routing 45 minutes (32.6 GB), the ECO stage, fill, the
 final report and the GDS about 13 minutes, 1 hour 32 minutes in all.
-RUN_TIMES
+The record run of the sign-off took 41 minutes at `-j 4`, beside the
+views (17 minutes) and a CI rehearsal. In the release run the stages of
+release 1.0 took 2 hours 37 minutes with its sign-off and own checks
+(runs/release-1.0.rst).
 
-CI_PARAGRAPH
+CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
+plain system PATH at 0fad134 and f1f643c: it passed both times, in 18.8 and
+19.7 minutes, beside sign-off runs. The commits after f1f643c change
+documents only.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

@@ -24,8 +24,10 @@ foreach clock {clk fab_clk} {
     set worst [lindex $paths 0]
     set slack [sta::time_sta_ui [$worst slack]]
     set endpoint [get_full_name [$worst pin]]
+    # Both clocks launch scan_en, so an endpoint can end a path from each.
+    set endpoints [lsort -unique [lmap path $paths {get_full_name [$path pin]}]]
     puts $report [format "%s %-7s %-5s %4d endpoints, worst slack %.1f ps at %s" $corner $clock $kind \
-      [llength $paths] $slack $endpoint]
+      [llength $endpoints] $slack $endpoint]
     if {$slack < 0} {
       set failed 1
     }

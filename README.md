@@ -209,7 +209,8 @@ release 1.0 took 2 hours 37 minutes with its sign-off and own checks
 CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
 plain system PATH at 0fad134 and f1f643c: it passed both times, in 18.8 and
 19.7 minutes, beside sign-off runs. The commits after f1f643c change
-documents only.
+documents, report excerpts and the scan-enable check's endpoint count and
+self-test input, none of which CI runs.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

@@ -1,4 +1,5 @@
 import math
+import multiprocessing
 
 import signals
 import tical_model as model
@@ -6,16 +7,20 @@ from gen_cases import BANDWIDTH_A, BANDWIDTH_B, CASE_KMAX, CASE_KMIN, float_esti
 from signals import Converter, Tone
 
 TONE_BIN = 40.3
-TONE_LEVELS = [0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8, 0.9]
-PHASES = 24
 FRAMES = 16
+PHASE_STEPS = 36000
+COARSE_STEPS = [360, 3600]
+CENTRAL_SHARE = 0.99
 
-# frame start to frame start in samples
-TIMINGS = [
-    (512, "consecutive"),
-    (4096, "256 cycles, the sustained rate"),
-    (5120, "320 cycles, the bench cases"),
+# level and frame start to frame start in samples
+CLEAN_CASES = [
+    (0.7, 512),
+    (0.4, 512),
+    (0.2, 512),
+    (0.4, 5120),
 ]
+SUSTAINED_SPACING = 4096
+TIMING_NAMES = {512: "back to back", 4096: "256 cycles, the sustained rate", 5120: "320 cycles, the bench cases"}
 
 MULTITONE_SEEDS = range(1, 7)
 MULTITONE_RMS = 0.2
@@ -37,30 +42,67 @@ def fraction(value):
 
 
 # CLEAN TONE
-def clean_tone(level, spacing):
-    readings = []
-    floats = []
-    for step in range(PHASES):
-        tone = Tone(TONE_BIN, level, 2 * math.pi * step / PHASES)
-        frames = spaced_frames([tone], signals.IDEAL, FRAMES, spacing)
-        result = model.run(frames, model.Config())[0]
-        readings.append(skew_femtoseconds(fraction(result.b1)))
-        _, b1, _ = float_estimate(frames, model.RESET_KMIN, model.RESET_KMAX, FRAMES)[0]
-        floats.append(abs(skew_femtoseconds(b1)))
-    return min(readings), max(readings), max(floats)
+def clean_tone_phase(job):
+    level, spacing, step = job
+    tone = Tone(TONE_BIN, level, 2 * math.pi * step / PHASE_STEPS)
+    frames = spaced_frames([tone], signals.IDEAL, FRAMES, spacing)
+    result = model.run(frames, model.Config())[0]
+    _, b1, _ = float_estimate(frames, model.RESET_KMIN, model.RESET_KMAX, FRAMES)[0]
+    return skew_femtoseconds(fraction(result.b1)), abs(skew_femtoseconds(b1))
+
+
+def clean_tone(pool, level, spacing):
+    jobs = [(level, spacing, step) for step in range(PHASE_STEPS)]
+    return pool.map(clean_tone_phase, jobs, chunksize=50)
+
+
+def degrees(step):
+    return 360 * step / PHASE_STEPS
+
+
+def extreme_line(name, readings, value):
+    steps = [step for step, reading in enumerate(readings) if reading == value]
+    return f"    {name} {value:6.1f} at {len(steps)} phases, first at {degrees(steps[0]):.2f} degrees"
+
+
+def clean_tone_case(level, spacing, phases):
+    readings = [reading for reading, _ in phases]
+    ordered = sorted(readings)
+    tail = int((1 - CENTRAL_SHARE) / 2 * PHASE_STEPS)
+    low, high = ordered[tail], ordered[-1 - tail]
+    inside = sum(1 for reading in readings if low <= reading <= high)
+    lines = [
+        f"  level {level:.1f}, frames {spacing} samples apart ({TIMING_NAMES[spacing]})",
+        f"    central {CENTRAL_SHARE:.0%} {low:6.1f} to {high:6.1f}  ({100 * inside / PHASE_STEPS:.2f}% of phases inside)",
+        extreme_line("lowest ", readings, ordered[0]),
+        extreme_line("highest", readings, ordered[-1]),
+    ]
+    for steps in COARSE_STEPS:
+        sample = readings[::PHASE_STEPS // steps]
+        lines.append(f"    {steps} of these phases ({360 / steps:g} degree steps) {min(sample):6.1f} to {max(sample):6.1f}")
+    lines.append(f"    floating-point fit up to {max(value for _, value in phases):.2f}")
+    return lines
 
 
 def clean_tone_lines():
     lines = [
         f"clean tone at bin {TONE_BIN}, no mismatch, SCALE 0x0FF, FIT {model.RESET_KMIN}..{model.RESET_KMAX}, "
-        f"one window of {FRAMES} frames, {PHASES} phases in steps of {360 // PHASES} degrees",
-        "skew in fs: lowest and highest reading of the model, and the largest magnitude that a floating-point fit reads",
+        f"one window of {FRAMES} frames, {PHASE_STEPS} phases in steps of {360 / PHASE_STEPS:g} degrees",
+        "phase: the tone's phase at the first sample of the first frame",
+        "skew in fs: the model's reading, with the range that holds all but the lowest and highest "
+        f"{(1 - CENTRAL_SHARE) / 2:.1%} of phases, the extremes, the extremes of coarser steps, "
+        "and the largest magnitude that a floating-point fit reads",
     ]
-    for spacing, label in TIMINGS:
-        lines.append(f"  frames {spacing} samples apart ({label})")
-        for level in TONE_LEVELS:
-            low, high, float_high = clean_tone(level, spacing)
-            lines.append(f"    level {level:.1f}  model {low:8.1f} to {high:8.1f}  float up to {float_high:.2f}")
+    sweeps = {}
+    with multiprocessing.Pool() as pool:
+        for level, spacing in CLEAN_CASES:
+            sweeps[level, spacing] = clean_tone(pool, level, spacing)
+            lines += clean_tone_case(level, spacing, sweeps[level, spacing])
+        lines.append(f"  frames {SUSTAINED_SPACING} samples apart ({TIMING_NAMES[SUSTAINED_SPACING]}) against back to back")
+        for level in sorted({level for level, spacing in CLEAN_CASES if spacing == 512}, reverse=True):
+            sustained = clean_tone(pool, level, SUSTAINED_SPACING)
+            same = sum(1 for a, b in zip(sweeps[level, 512], sustained) if a[0] == b[0])
+            lines.append(f"    level {level:.1f}  the same reading at {same} of {PHASE_STEPS} phases")
     return lines
 
 

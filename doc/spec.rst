@@ -562,16 +562,32 @@ channels of bandwidth ``fA`` and ``fB`` give, for bandwidths well above half
 the sample rate, ``a2 = (1/16) ((fs / fB)^2 - (fs / fA)^2)``. Their phase
 difference reads as skew.
 
-The 12-bit twiddle table sets a floor under the skew estimate. With no
-mismatch, a clean tone at bin 40.3 and 0.7 of full scale reads -17.6 to
--5.9 fs of skew in a window of 16 frames, depending on its phase, where a
-floating-point fit of the same samples reads at most 2.2 fs. At 0.4 of full
-scale the same tone reads -36.1 to 0.0 fs. Both ranges are taken over 24
-phases at the reset SCALE and fit range, and frames back to back read the
-same as frames at the sustained rate (4,096 samples apart). Other levels and
-frame timings read differently. At 0.2 of full scale the tone reads -120.3 to
-24.1 fs, and with frames 320 cycles apart, which all start at the same tone
-phase, it reads -54.1 to 12.0 fs at 0.4 of full scale.
+The 12-bit twiddle table sets a floor under the skew estimate. We state it
+for a clean tone at bin 40.3 with no mismatch, at the reset SCALE and fit
+range, in one window of 16 frames. The reading depends on the tone's phase at
+the first sample of the first frame, and it moves whenever a single sample
+rounds to another code, so narrow ranges of phase read far from their
+neighbours. The table gives, from a sweep of 36,000 phases in steps of 0.01
+degree, the range that holds all but the lowest and highest 0.5% of phases,
+and the lowest and highest readings that the sweep found. These extremes are
+not bounds. Going from steps of 0.1 degree to 0.01 degree widened them at
+three of the four settings, so a finer sweep can find rarer phases that read
+further out. The last column is the largest skew that a floating-point fit
+of the same samples reads over the sweep.
+
+===== ================ ================== ================== ==============
+level frame starts     99% of phases      extremes found     floating point
+===== ================ ================== ================== ==============
+0.7   back to back     -25.5 to +2.0 fs   -33.3 to +9.8 fs   6.2 fs
+0.4   back to back     -36.1 to +6.0 fs   -42.1 to +12.0 fs  9.4 fs
+0.2   back to back     -120.3 to +48.1 fs -144.4 to +96.3 fs 45.2 fs
+0.4   320 cycles apart -66.1 to +42.1 fs  -84.2 to +72.1 fs  23.6 fs
+===== ================ ================== ================== ==============
+
+The level is the tone's amplitude as a fraction of full scale. Frames at the
+sustained rate (4,096 samples apart) read exactly as frames back to back at
+every phase of the sweep at 0.7, 0.4 and 0.2 of full scale. Frames 320 cycles
+apart, as in the bench cases, all start at the same tone phase.
 
 The 20-bit products keep the top bits of each 32-bit product, so weak bins
 lose their cross products, and SCALE must be set to the signal level. The
@@ -580,8 +596,8 @@ seed 1 of the model's multitone generator, with a gain error of 0.005, 150 fs
 of skew and channels of 8.0 and 8.2 GHz. In its first window of 16 frames at
 pairs 2 to 117 it reads a gain of -0.0001 at SCALE 0x0FF and 0.0055 at SCALE
 0x0FC. Seeds 2 to 6 of the same generator read 0.0003 to 0.0015 at 0x0FF and
-0.0055 to 0.0060 at 0x0FC. The figures of these two paragraphs come from
-the reference model's floor report (``python3 model/floor_report.py``).
+0.0055 to 0.0060 at 0x0FC. The floor table and these gains come from the
+reference model's floor report (``python3 model/floor_report.py``).
 
 Frame schedule
 --------------

@@ -200,3 +200,6 @@ Records:
   release 1.3.
 * release-1.2.rst: run ``r12``, the new layout of release 1.2 (fixed post
   time, timed scan enable, fanout with scan inputs) and its sign-off.
+* 2026-12-27-clean-tone-floor.rst: the clean-tone skew floor from a sweep
+  of 36,000 phases on the reference model, where 24 phases had missed its
+  extremes.

@@ -89,7 +89,8 @@ from run `rel11b`.
 ## Closed and open
 
 Closed: the specification with its bank mapping (with a worked frame),
-pipeline ranks, reset lengths, post time, clock-tree plan and frozen outline;
+pipeline ranks, reset lengths, post time, clock-tree plan, frozen outline
+and clean-tone skew floor (from the model's floor report at 82950d9);
 the interface specification and the integration notes; the design review
 table, including the reviews of the pipeline change, the ECO and release
 1.2; the bit-exact model and its cases; the RTL of every unit at full size;
@@ -122,6 +123,15 @@ Open, and weaknesses found:
 - At the reset range a tone at bin 118 or 138 reads up to 19.1 fs of false
   skew (12.6 fs at the old range), and a fit range that software widens to
   pair 125 brings back release 1.0's 151.8 fs at bins 125.5 and 130.5.
+- The clean-tone skew floor (specification, Results and constants) comes
+  from a model sweep of 36,000 phases in steps of 0.01 degree. Its extremes
+  are not bounds: at three of four settings they widened from steps of 0.1
+  degree to 0.01 degree (at 0.7 of full scale, -27.5 to +3.9 fs, then -33.3
+  to +9.8 fs). The RTL was not simulated at these phases. The quarter-rate
+  sweep behind the 19.1 fs and 151.8 fs above took 24 phases a bin, so its
+  worst figures are the worst of a sample too, and the specification names
+  it by `make eco1-sweep`, a target that now lives in `eco/eco1.mk` outside
+  the build.
 - No bench run checks the core's fit range after a fabric reset alone, and
   no bench case runs a dense signal at the reset range (model tests cover
   it). The core-side reset value of `cfg_kmax` is overwritten by the first
@@ -209,8 +219,8 @@ release 1.0 took 2 hours 37 minutes with its sign-off and own checks
 CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
 plain system PATH at 0fad134 and f1f643c: it passed both times, in 18.8 and
 19.7 minutes, beside sign-off runs. The commits after f1f643c change
-documents, report excerpts and the scan-enable check's endpoint count and
-self-test input, none of which CI runs.
+documents, report excerpts, the scan-enable check's endpoint count and
+self-test input, and the model's floor report, none of which CI runs.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

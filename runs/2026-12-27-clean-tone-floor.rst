@@ -25,10 +25,10 @@ Cause
 -----
 
 The reading changes only when a sample rounds to another code, so it steps
-within hundredths of a degree, and the farthest readings sit in windows of a
-few hundredths of a degree. A coarse sweep finds them only by landing in
-them. At 0.7 of full scale each tenfold finer sweep found readings further
-out::
+within hundredths of a degree. At 0.7 of full scale the lowest reading of the
+fine sweep came at 4 of its 36,000 phases and the highest at 2, so a coarse
+sweep finds such readings only by landing on them. There each tenfold finer
+sweep found readings further out::
 
     level 0.7, frames 512 samples apart (back to back)
       central 99%  -25.5 to    2.0  (99.48% of phases inside)

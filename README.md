@@ -217,10 +217,9 @@ release 1.0 took 2 hours 37 minutes with its sign-off and own checks
 (runs/release-1.0.rst).
 
 CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
-plain system PATH at 0fad134 and f1f643c: it passed both times, in 18.8 and
-19.7 minutes, beside sign-off runs. The commits after f1f643c change
-documents, report excerpts, the scan-enable check's endpoint count and
-self-test input, and the model's floor report, none of which CI runs.
+plain system PATH at 0fad134, f1f643c and ff0c7fa: it passed each time, in
+18.8, 19.7 and 19.5 minutes. The commits after ff0c7fa change the run
+record of the clean-tone floor and this README only.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

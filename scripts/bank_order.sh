@@ -5,8 +5,11 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 tb_dir=${TB_DIR:-$root/tb}
 cases_dir=${CASES_DIR:-tests/cases}
 out=${BANK_DIR:-$root/build/checks/bank-order}
-bench_tests=$(python3 -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('$root/design.json'))['bench']['plusargs'] if arg.startswith('+test=')))")
-tests=${BANK_TESTS:-$bench_tests}
+tests=${BANK_TESTS:-$(python3 -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('$root/design.json'))['bench']['plusargs'] if arg.startswith('+test=')))")}
+if [ -z "${tests// }" ]; then
+  echo "BANK ORDER FAIL: no bench run to check (neither BANK_TESTS nor a +test= run in design.json)"
+  exit 1
+fi
 rm -rf "$out"
 mkdir -p "$out"
 

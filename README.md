@@ -153,6 +153,11 @@ Open, and weaknesses found:
 - The regression's clock gate stays open through the post wait, up to about
   560 cycles more for a quiet window and 250 for a singular one. The
   workload is made of full fits, so its power figure barely moves.
+- `make scan-enable` takes the first path that the timer returns for each
+  clock and check as the worst. That holds while every path to one capture
+  clock falls in one sorted path group; a second group (for example a
+  clock-gating group) could hide a worse path. This is read from the
+  script, not tried on such a design.
 - `scan_en` reaches its scan enables through a chain of repair buffers
   about 4 ns long at SS. Shift timing is met with 2 ns to spare, but a tree
   would be the usual build.

@@ -222,9 +222,9 @@ release 1.0 took 2 hours 37 minutes with its sign-off and own checks
 (runs/release-1.0.rst).
 
 CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
-plain system PATH at 0fad134, f1f643c and ff0c7fa: it passed each time, in
-18.8, 19.7 and 19.5 minutes. The commits after ff0c7fa change the run
-record of the clean-tone floor and this README only.
+plain system PATH at 0fad134, f1f643c, ff0c7fa and a7e1d90 (a clone whose
+tree equals a7e1d90): it passed each time, in 18.8, 19.7, 19.5 and 21.9
+minutes. The commits after a7e1d90 change this README only.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

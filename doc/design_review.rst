@@ -199,8 +199,8 @@ Cases from the second review
        ``tone_skew``, though no bench run lists it yet.
        ``test_an_eighth_of_the_pair_power_posts`` and
        ``test_under_an_eighth_of_the_pair_power_is_held`` put a window at
-       exactly one eighth (posted) and one unit of power past it (held). We
-       swept single tones at bins 118 to 138 in steps of 0.1 over 16 frames
+       exactly one eighth (posted) and one unit of power past it (held). A sweep
+       took single tones at bins 118 to 138 in steps of 0.1 over 16 frames
        and 0.5 over 128, with up to three phases, SCALE 0x0FF and 0x0FC, FIT
        2 to 125, 2 to 120 and 100 to 125, and white noise of 0.2% and 1% of
        full scale. Of 290 posted windows whose fitted pairs held under 10% of
@@ -211,7 +211,7 @@ Cases from the second review
        pairs, so the rule does not hold it, and it still reads 75 to 123 fs
        of false skew in the sweep. The error follows the tone's phase. With
        100 fs injected and twelve phases over 16 frames it runs from 2 to
-       132 fs, and over 128 frames we saw up to 151 fs.
+       132 fs, and over 128 frames the sweep read up to 151 fs.
    * - The single-tone fallback counts the held bandwidth term twice.
      - serious
      - The fallback takes the held bandwidth term out of the real cross sum.

@@ -279,7 +279,7 @@ shift SS     ``u_fft/u_bf2/scale_copy[7]$_DFFE_PP_/CLK`` ``u_packet/reg_enable$_
 shift FF     ``u_fft/u_bf5/scale_copy[0]$_DFFE_PP_/CLK`` ``u_packet/reg_kmax[5]$_SDFFE_PP1P_/CLK``
 ===== ====== =========================================== =========================================
 
-The pins are named as in the flat netlist ``tical.v``. We have read the views
+The pins are named as in the flat netlist ``tical.v``. The views have been read
 in OpenROAD only, and tried them in a top-level session only with the SS
 model.
 
@@ -329,8 +329,8 @@ already holds the insertion of its own register. Taking the whole spread
 (279.6 to 407.7 ps on ``clk``) off every such check gives a bound of 171.3 ps
 for setup and -15.7 ps for hold (``scan_in[4]``). A top that times the block
 from the models with ideal clocks must therefore keep 16 ps of hold margin
-at the block's inputs, or time those paths on the netlist and SPEF views. We
-read this behaviour from the reports and did not trace it in OpenSTA's
+at the block's inputs, or time those paths on the netlist and SPEF views. This
+behaviour is read from the reports and was not traced in OpenSTA's
 source. ``make views-top-selftest`` shows the trial failing on a LEF without
 one pin, on a model without timing groups, and on instances that overlap or
 leave the die.

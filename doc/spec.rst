@@ -206,7 +206,7 @@ bank delivers one pair a cycle, and the FFT's bit-reversed order costs only the
 LIFO. An empty slot (no valid frame) writes nothing and leaves the bank select
 where it is.
 
-We count cycle ``n`` of frame f from the cycle in which BF8 delivers position 0
+Cycle ``n`` of frame f is counted from the cycle in which BF8 delivers position 0
 of that frame, one position a cycle. The split and the reader then keep this
 schedule:
 
@@ -562,7 +562,7 @@ channels of bandwidth ``fA`` and ``fB`` give, for bandwidths well above half
 the sample rate, ``a2 = (1/16) ((fs / fB)^2 - (fs / fA)^2)``. Their phase
 difference reads as skew.
 
-The 12-bit twiddle table sets a floor under the skew estimate. We state it
+The 12-bit twiddle table sets a floor under the skew estimate. It is stated
 for a clean tone at bin 40.3 with no mismatch, at the reset SCALE and fit
 range, in one window of 16 frames. The reading depends on the tone's phase at
 the first sample of the first frame, and it moves whenever a single sample

@@ -224,7 +224,8 @@ release 1.0 took 2 hours 37 minutes with its sign-off and own checks
 CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
 plain system PATH at 0fad134, f1f643c, ff0c7fa and a7e1d90 (a clone whose
 tree equals a7e1d90): it passed each time, in 18.8, 19.7, 19.5 and 21.9
-minutes. The commits after a7e1d90 change this README only.
+minutes. The commits after a7e1d90 change this README and the wording of
+three documents, none of which CI reads.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

@@ -361,7 +361,8 @@ listed under the row.
        Regression). It is an ECO on release 1.0's final database: bit 3 of
        ``reg_kmax`` and of its core copy ``cfg_kmax`` change their reset
        value.
-     - the quarter-rate sweep over bins 116 to 140 (``make eco1-sweep``);
+     - the quarter-rate sweep over bins 116 to 140 (specification,
+       Regression: ``python3 model/quarter_report.py``);
        model tests of tones at bins 125.5 and 130.5 over 16 and 128 frames at
        both ranges, of a tone and a multitone at the new range against the
        old one; bench run ``spacing`` (case ``quarter_reset``: a posted
@@ -372,10 +373,11 @@ The review of the change gave these findings:
 
 * Serious: the 128-frame figure of the sweep (132.7 fs) was below what a new
   model test asserts (over 140 fs), because that sweep took 12 phases. The
-  sweep now takes 24 phases at both window lengths and reads 151.2 fs.
+  sweep now takes 36,000 phases a bin at both window lengths; the
+  specification (Regression) gives what it finds and says that its figures
+  are not bounds.
 * Serious: the sweep stopped at bin 118, where the worst figures lay. It now
-  covers bins 116 to 140, and at pairs 2 to 117 no tone there posts more than
-  19.1 fs.
+  covers bins 116 to 140 at every KMAX from 116 to 125.
 * Serious: the change as reviewed did not hold the ECO's layout stage, its
   sign-off level or a result. They are ``eco/eco1.tcl`` with
   ``eco/cones.py``, level ``tical_eco1`` and the release record of 1.1.

@@ -475,13 +475,15 @@ conditions, and the chip's use of the block should keep to them:
   so this is a limit of the method, not of the arithmetic.
 * Nothing within about 8 bins of a quarter of the sample rate. The window
   spreads such a tone into both bins of the pairs near 128, where its own
-  leakage looks like an image. At the reset fit range (pairs 2 to 117) every
-  single tone within 8 bins gives quiet windows with the results held, and a
-  tone at bin 118 or 138 reads up to 19.1 fs of false skew (specification,
-  Regression). A fit range that software widens towards pair 125 brings back
-  the behaviour of release 1.0: a tone at bin 125.5 or 130.5 keeps half its
-  power in the fitted pairs, is fitted, and reads up to 151.8 fs of false
-  skew over 16 frames and 151.2 fs over 128 frames, depending on its phase.
+  leakage looks like an image. At the reset fit range (pairs 2 to 117) a
+  single tone within 8 bins gives quiet windows with the results held, and
+  tones at bins 116 to 118 and 138 to 140, around the two bins of pair 117,
+  are fitted and read false skew that depends on their phase. A fit range
+  that software widens towards pair 125 brings back the behaviour of release
+  1.0: a tone at bin 125.5 or 130.5 keeps half its power in the fitted
+  pairs, is fitted, and reads its own leakage as skew. The specification
+  (Regression) gives the worst false skew that its quarter-rate sweep found
+  at each KMAX from 116 to 125, and says that those figures are not bounds.
 * The reset range leaves pairs 118 to 125 out, which are bins 118 to 125 and
   131 to 138 (about 530 MHz of the band). Signals there are fitted only
   through what leaks into pair 117, and the highest fitted frequency falls
@@ -500,7 +502,5 @@ bandwidths, because their phase difference reads as skew. With the model's
 8.0 and 8.2 GHz channels that adds 485 fs: two tones at bins 40.3 and 200.7
 with 200 fs of skew and a gain error of 0.01 read 500 fs and 0.00997, where a
 floating-point fit reads 501 fs and 0.0102. The figures of this section come
-from the reference model's case report (``python3 model/gen_cases.py``) and
-its sweep of single tones near a quarter of the sample rate (design review,
-quarter-rate row), which the RTL matches bit for bit on the cases that the
-bench runs.
+from the reference model's case report (``python3 model/gen_cases.py``),
+which the RTL matches bit for bit on the cases that the bench runs.

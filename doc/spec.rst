@@ -443,35 +443,62 @@ whatever the range. Pair 1 carries the converter offsets' leakage (DC into bin
 of a tone at a quarter of the sample rate, which the window spreads into both
 bins of those pairs.
 
-The reset fit range is pairs 2 to 117 (FIT resets to 0x00007502). With pairs
-2 to 125, as in release 1.0, a single tone at bin 125.5 or 130.5 keeps half
-its power in the fitted pairs and posts its own leakage as skew. With KMAX at
-117 the fit ends 11 bins below a quarter of the sample rate. A tone within 8
-bins of it (bins 120 to 136) is at least 2.5 bins from pair 117, where the
+The reset fit range is pairs 2 to 117 (FIT resets to 0x00007502). With KMAX
+at 117 the fit ends 11 bins below a quarter of the sample rate. A tone within
+8 bins of it (bins 120 to 136) is at least 2.5 bins from pair 117, where the
 window leaves well under one eighth of its power, so its windows are quiet.
-The quarter-rate sweep (``make eco1-sweep``) shows the same on a grid: single
-tones at 0.7 of full scale with 100 fs of skew injected, SCALE 0x0FF, bins 116
-to 140 in steps of 0.05 over 16 frames and 0.1 over 128 frames, 24 phases
-each. False skew is the posted reading less the injected skew.
-
-============ ====== ================================ =============================
-reset range  frames worst false skew, bins 120-136   worst, bins 118-120, 136-138
-============ ====== ================================ =============================
-2 to 125     16     151.8 fs (bin 125.5)             12.6 fs (bin 118.0)
-2 to 125     128    151.2 fs (bin 125.5)             12.3 fs (bin 118.0)
-2 to 117     16     none posted (7,704 tones quiet)  19.1 fs (bin 118.0)
-2 to 117     128    none posted (3,864 tones quiet)  18.4 fs (bin 118.0)
-============ ====== ================================ =============================
-
 A tone one bin above KMAX puts one sixth of its power into pair KMAX, the bin
-next to the main lobe's peak. That clears the one-eighth rule, so the tone at
-bin 118 now posts up to 19.1 fs where it posted 12.6 fs before, and no tone
-from bin 116 to 140 posts more. KMAX 117 was chosen by the sweep and by the
-size of the ECO. KMAX 118 also holds every tone within 8 bins but lets the
-tone at bin 119 post 21.4 fs, KMAX 119 to 124 let tones within 8 bins post
-17 to 60 fs, and 117 differs from 125 in bit 3 alone, so the ECO changes two
-register inputs. A stricter share rule (``4 S0 < PT`` or ``2 S0 < PT``) with
-pairs 2 to 125 holds neither half-bin tone, whose fitted share is one half.
+next to its main lobe's peak. That clears the one-eighth rule, and pair KMAX
+then holds little but the tone's own leakage, which is fitted as an image.
+With pairs 2 to 125, as in release 1.0, a single tone at bin 125.5 or 130.5
+keeps half its power in the fitted pairs and posts its own leakage as skew in
+the same way.
+
+The quarter-rate sweep, the reference model's quarter-rate report
+(``python3 model/quarter_report.py``), gives the false skew of single tones
+there at each KMAX from 116 to 125 with KMIN 2: tones at 0.7 of full scale,
+channel B 100 fs late and no other mismatch, SCALE 0x0FF, bins 116 to 140 in
+steps of 0.05 over 16 frames and of 0.1 over 128 frames, and 36,000 phases a
+bin in steps of 0.01 degree. The phase is the tone's at the first sample of
+the first frame, and the frames of a window are consecutive blocks of one
+record. False skew is the posted reading less the injected skew. The table
+gives the largest magnitude that the sweep found in each zone, in fs, or
+"none" where no window posted. The zones are bins 120 to 136 (within 8 bins
+of a quarter of the sample rate), 118 to 120 and 136 to 138 (8 to 10 bins),
+and 116 to 118 and 138 to 140 (10 to 12 bins); a bin on an edge belongs to
+both zones.
+
+=========== ========== ========== ========== ========== ========== ==========
+KMAX        within 8 bins            8 to 10 bins            10 to 12 bins
+----------- --------------------- --------------------- ---------------------
+\           16 frames  128 frames 16 frames  128 frames 16 frames  128 frames
+=========== ========== ========== ========== ========== ========== ==========
+125         161.2      160.8      24.2       23.8       21.6       21.8
+124         74.7       74.4       24.2       23.8       21.6       21.8
+123         45.2       45.0       24.2       23.8       21.6       21.8
+122         34.9       34.7       24.2       23.8       21.6       21.8
+121         32.2       31.0       24.2       23.8       21.6       21.8
+120         31.0       30.4       24.4       24.3       21.6       21.8
+119         40.6       39.8       40.6       39.8       21.6       21.8
+118         none       none       30.4       31.6       21.6       21.8
+117 (reset) none       none       32.6       32.6       32.6       32.6
+116         none       none       none       none       33.5       33.8
+=========== ========== ========== ========== ========== ========== ==========
+
+These figures are the worst of the sweep, not bounds. The reading moves with
+the phase in steps, as samples round to other codes. From steps of 0.1
+degree to 0.01 degree, 39 of the 52 figures grew, by up to 6.2 fs (KMAX 123
+within 8 bins over 16 frames, 39.0 fs to 45.2 fs), so the sweep's worst
+figures had not stopped moving at its finest step, and a finer sweep may find
+more. The 13 that did not move include the reset range's four. At the reset
+range the worst that the sweep found from bin 116 to 140 is 32.6 fs, from
+the tone at bin 118.0 over either window length (at a whole bin every frame
+of a window starts at the same phase, so a longer window averages none of
+its rounding away). At KMAX
+116 to 118 no window of a tone within 8 bins posted at any phase of the
+sweep, and the largest fitted share of any of them was 0.0005 (0.125 posts).
+With pairs 2 to 125 the worst came from the tone at bin 125.5, whose fitted
+share is one half.
 
 For each pair the stronger bin gives the frequency: ``f = k`` if ``PA >= PB``,
 else ``f = 256 - k``. With ``f1 = k`` and ``f2 = 256 - k`` the pair's terms are

@@ -203,3 +203,6 @@ Records:
 * 2026-12-27-clean-tone-floor.rst: the clean-tone skew floor from a sweep
   of 36,000 phases on the reference model, where 24 phases had missed its
   extremes.
+* 2026-12-28-quarter-rate-sweep.rst: the quarter-rate sweep at the head
+  (``python3 model/quarter_report.py``) over 36,000 phases a bin, where 24
+  phases had missed the extremes of the false skew at every KMAX.

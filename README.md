@@ -120,18 +120,23 @@ Open, and weaknesses found:
   the workload; it computes no power of its own, and glitch power is in no
   figure. On release 1.2 it gives 78.85 mW, within 0.2 mW of release 1.1 in
   every unit (runs/reports/power_units_r12.txt).
-- At the reset range a tone at bin 118 or 138 reads up to 19.1 fs of false
-  skew (12.6 fs at the old range), and a fit range that software widens to
-  pair 125 brings back release 1.0's 151.8 fs at bins 125.5 and 130.5.
+- Single tones near a quarter of the sample rate read false skew at the
+  reset fit range (in the sweep, tones at bins 116 to 118.05 and 137.95 to
+  140 post) and at any range that software widens towards pair 125. The
+  specification (Regression) gives the worst that the model's quarter-rate
+  sweep found at each KMAX from 116 to 125
+  (`python3 model/quarter_report.py`, output in
+  runs/reports/model_quarter.txt), and says how far its finest step still
+  moved them: they are not bounds, and a finer sweep may find more. The report forms its windows from one frame
+  model run per grid phase; it recomputes only a sample of 2,166 windows
+  through the model's own path (no difference found).
 - The clean-tone skew floor (specification, Results and constants) comes
   from a model sweep of 36,000 phases in steps of 0.01 degree. Its extremes
   are not bounds: at three of four settings they widened from steps of 0.1
   degree to 0.01 degree (at 0.7 of full scale, -27.5 to +3.9 fs, then -33.3
-  to +9.8 fs). The RTL was not simulated at these phases. The quarter-rate
-  sweep behind the 19.1 fs and 151.8 fs above took 24 phases a bin, so its
-  worst figures are the worst of a sample too, and the specification names
-  it by `make eco1-sweep`, a target that now lives in `eco/eco1.mk` outside
-  the build.
+  to +9.8 fs).
+- The RTL was not simulated at the phases of either sweep; the bench
+  matches the model bit for bit on its own cases only.
 - No bench run checks the core's fit range after a fabric reset alone, and
   no bench case runs a dense signal at the reset range (model tests cover
   it). The core-side reset value of `cfg_kmax` is overwritten by the first
@@ -211,6 +216,7 @@ of SIGNOFF PASS counts as signed off.
 | `make power-units-selftest` | the power split must fail on rules and on a power table that leave the regression out |
 | `make xcheck scan-sim bank-order fanout slvt stage-report clock-report scan-enable` | the own checks (four-state reset run on RTL and netlist, scan shift, spectrum bank order over every bench run, control fanout with scan inputs, SLVT share, stage budget, clock tree, shift timing of `scan_en`) |
 | `make xcheck-selftest bank-order-selftest scan-sim-selftest fanout-selftest scan-enable-selftest` | the own checks' self-tests on bad copies |
+| `python3 model/quarter_report.py` | the quarter-rate sweep of the specification (Regression) on the reference model, to standard output; 120 minutes on 15 processes at its 36,000 phases a bin (`--phases 3600` sweeps 3,600); it exits 1 if its self-check finds a window that the model's own path computes otherwise. CI does not run it |
 | `bash .ci/run` | what CI runs |
 
 In run `r12` the stages took, at 8 threads: synthesis to global route

@@ -353,8 +353,9 @@ listed under the row.
    * - At the reset configuration (FIT 0x00007D02, pairs 2 to 125) a single
        tone at bin 125.5 or 130.5, within the 8 bins of a quarter of the
        sample rate that the integration notes rule out, keeps half its power
-       in the fitted pairs and posts up to 151.8 fs of false skew with no
-       flag.
+       in the fitted pairs and posts its own leakage as false skew with no
+       flag (the specification, Regression, gives the worst that the
+       quarter-rate sweep found at KMAX 125).
      - serious
      - The reset KMAX is 117 (FIT 0x00007502), so every single tone within 8
        bins gives quiet windows at the reset configuration (specification,

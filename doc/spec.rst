@@ -486,16 +486,15 @@ KMAX        within 8 bins            8 to 10 bins            10 to 12 bins
 =========== ========== ========== ========== ========== ========== ==========
 
 These figures are the worst of the sweep, not bounds. The reading moves with
-the phase in steps, as samples round to other codes. From steps of 0.1
-degree to 0.01 degree, 39 of the 52 figures grew, by up to 6.2 fs (KMAX 123
-within 8 bins over 16 frames, 39.0 fs to 45.2 fs), so the sweep's worst
-figures had not stopped moving at its finest step, and a finer sweep may find
-more. The 13 that did not move include the reset range's four. At the reset
-range the worst that the sweep found from bin 116 to 140 is 32.6 fs, from
-the tone at bin 118.0 over either window length (at a whole bin every frame
-of a window starts at the same phase, so a longer window averages none of
-its rounding away). At KMAX
-116 to 118 no window of a tone within 8 bins posted at any phase of the
+the phase in steps, as samples round to other codes. From steps of 0.1 degree
+to 0.01 degree, 39 of the 52 figures grew, by up to 6.2 fs (KMAX 123 within 8
+bins over 16 frames, 39.0 fs to 45.2 fs), so the sweep's worst figures had not
+stopped moving at its finest step, and a finer sweep may find more. The 13
+that did not move include the reset range's four. At the reset range the worst
+that the sweep found from bin 116 to 140 is 32.6 fs, from the tone at bin
+118.0 over either window length (at a whole bin every frame of a window starts
+at the same phase, so a longer window averages none of its rounding away). At
+KMAX 116 to 118 no window of a tone within 8 bins posted at any phase of the
 sweep, and the largest fitted share of any of them was 0.0005 (0.125 posts).
 With pairs 2 to 125 the worst came from the tone at bin 125.5, whose fitted
 share is one half.

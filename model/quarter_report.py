@@ -46,8 +46,6 @@ PHASE_STEPS = 36000
 COARSE_STEPS = [24, 360, 3600]
 # distance from bin 128, in hundredths of a bin; the bounds belong to both zones
 ZONES = [("within 8", 0, 800), ("8 to 10", 800, 1000), ("10 to 12", 1000, 1200)]
-ZONE_BINS = {"within 8": "bins 120 to 136", "8 to 10": "bins 118 to 120 and 136 to 138",
-             "10 to 12": "bins 116 to 118 and 138 to 140"}
 SUM_HIGH = (1 << 26) - 1      # the 27-bit sums of accumulate
 SELF_CHECK_PHASES = 3         # windows a bin and window length recomputed by the model's own path
 

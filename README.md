@@ -89,8 +89,9 @@ from run `rel11b`.
 ## Closed and open
 
 Closed: the specification with its bank mapping (with a worked frame),
-pipeline ranks, reset lengths, post time, clock-tree plan, frozen outline
-and clean-tone skew floor (from the model's floor report at 82950d9);
+pipeline ranks, reset lengths, post time, clock-tree plan, frozen outline,
+clean-tone skew floor (from the model's floor report at 82950d9) and
+quarter-rate false skew (from the model's quarter-rate report at c421b18);
 the interface specification and the integration notes; the design review
 table, including the reviews of the pipeline change, the ECO and release
 1.2; the bit-exact model and its cases; the RTL of every unit at full size;
@@ -228,10 +229,10 @@ release 1.0 took 2 hours 37 minutes with its sign-off and own checks
 (runs/release-1.0.rst).
 
 CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
-plain system PATH at 0fad134, f1f643c, ff0c7fa and a7e1d90 (a clone whose
-tree equals a7e1d90): it passed each time, in 18.8, 19.7, 19.5 and 21.9
-minutes. The commits after a7e1d90 change this README and the wording of
-three documents, none of which CI reads.
+plain system PATH at 0fad134, f1f643c, ff0c7fa, a7e1d90 (a clone whose
+tree equals a7e1d90) and 91dfbf3: it passed each time, in 18.8, 19.7,
+19.5, 21.9 and 26.1 minutes. The commits after 91dfbf3 change this README
+only.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

@@ -104,6 +104,8 @@ What was not checked
 * The self-check recomputes 2,166 of the 26.0 million windows through the
   model's own path. The other windows rest on the frame reuse and the numpy
   moments, which agree with the model on those 2,166.
+* The report's frame-by-frame sum for windows whose 27-bit sums could clamp
+  was never taken, since no window of this sweep could clamp; it is untried.
 * The figures are the reference model's. The RTL was not simulated at these
   phases; the bench compares it with the model bit for bit on its own cases
   only.

@@ -128,9 +128,11 @@ Open, and weaknesses found:
   sweep found at each KMAX from 116 to 125
   (`python3 model/quarter_report.py`, output in
   runs/reports/model_quarter.txt), and says how far its finest step still
-  moved them: they are not bounds, and a finer sweep may find more. The report forms its windows from one frame
-  model run per grid phase; it recomputes only a sample of 2,166 windows
-  through the model's own path (no difference found).
+  moved them: they are not bounds, and a finer sweep may find more. The
+  report forms its windows from one frame model run per grid phase; it
+  recomputes only a sample of 2,166 windows through the model's own path
+  (no difference found), and its sum for windows that could clamp was never
+  taken, since none could.
 - The clean-tone skew floor (specification, Results and constants) comes
   from a model sweep of 36,000 phases in steps of 0.01 degree. Its extremes
   are not bounds: at three of four settings they widened from steps of 0.1

@@ -234,7 +234,7 @@ CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
 plain system PATH at 0fad134, f1f643c, ff0c7fa, a7e1d90 (a clone whose
 tree equals a7e1d90) and 91dfbf3: it passed each time, in 18.8, 19.7,
 19.5, 21.9 and 26.1 minutes. The commits after 91dfbf3 change this README
-only.
+and one run record, which CI does not read.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.

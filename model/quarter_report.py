@@ -17,8 +17,10 @@ every such phase is on the grid. Each bin therefore runs the frame model once
 per grid phase and forms the sums of every window from those frames. The
 moments are formed with numpy, with the model's integer shifts, and every
 window that is not quiet goes through the model's own solve. A self-check
-recomputes sample windows with the model's accumulate, moments and solve,
-and on the record of signals.frames, and fails the run on any difference.
+recomputes sample windows from the record of signals.frames with the model's
+process_frame, accumulate, moments and solve, compares the sums and, at every
+KMAX, the posted flag and false skew with the report's own, and fails the run
+on any difference.
 """
 import argparse
 import math
@@ -176,32 +178,29 @@ def model_judgement(sums, kmax):
     return solution.posted, solution.b1
 
 
-def self_check(hundredths, window, steps, table, offsets, sums, running, total):
-    """Differences between the fast path and the model's own path on sample windows."""
+def self_check(hundredths, window, steps, table, offsets, sums, judged):
+    """Differences between the report's own sums and judgements and the model's path on sample windows."""
     misses = []
     starts = [(steps * n) // SELF_CHECK_PHASES + hundredths % 7 for n in range(SELF_CHECK_PHASES)]
     for start in starts:
+        where = f"bin {hundredths / 100:.2f} window {window} phase {start}"
         exact = accumulate_exactly(table, offsets, start)
         if not np.array_equal(as_array(exact), sums[start]):
-            misses.append(f"bin {hundredths / 100:.2f} window {window} phase {start}: sums differ")
-            continue
+            misses.append(f"{where}: sums differ")
         tone = signals.Tone(hundredths / 100.0, AMPLITUDE, 2 * math.pi * start / steps)
         recorded = None
         for f, samples in enumerate(signals.frames([tone], CONVERTER, window)):
             _, products, _ = model.process_frame(samples, SCALE)
             recorded = model.accumulate(recorded, products, f == 0, model.Tag())
         if not np.array_equal(as_array(recorded), sums[start]):
-            misses.append(f"bin {hundredths / 100:.2f} window {window} phase {start}: "
-                          "the record of signals.frames gives other sums")
+            misses.append(f"{where}: the record of signals.frames gives other sums")
         for kmax in KMAX_CANDIDATES:
-            posted, b1 = model_judgement(exact, kmax)
-            fast_posted = not ((running["S0"][start, kmax] - running["S0"][start, KMIN - 1]) < 256
-                               or (running["L2"][start, kmax] - running["L2"][start, KMIN - 1]) == 0
-                               or 8 * (running["S0"][start, kmax] - running["S0"][start, KMIN - 1]) < total[start])
-            fast = model.solve(moments_of(running, total, kmax, start), model.Results())
-            if posted != fast_posted or (posted and b1 != fast.b1):
-                misses.append(f"bin {hundredths / 100:.2f} window {window} phase {start} KMAX {kmax}: "
-                              f"model posted {posted} b1 {b1}, fast path posted {fast_posted} b1 {fast.b1}")
+            posted, b1 = model_judgement(recorded, kmax)
+            false = skew_fs(b1) - INJECTED_FS if posted else 0.0
+            report_posted, report_false, _ = (array[start] for array in judged[kmax])
+            if posted != report_posted or false != report_false:
+                misses.append(f"{where} KMAX {kmax}: model posted {posted} false skew {false}, "
+                              f"report posted {report_posted} false skew {report_false}")
     return misses, len(starts)
 
 
@@ -225,12 +224,13 @@ def bin_summary(job):
             sums[start] = as_array(accumulate_exactly(table, offsets, start))
         summary["clamped"] += len(clamped)
         running, total = cumulative_terms(sums)
-        misses, checked = self_check(hundredths, window, steps, table, offsets, sums, running, total)
+        judged = {kmax: judge_windows(running, total, kmax) for kmax in KMAX_CANDIDATES}
+        misses, checked = self_check(hundredths, window, steps, table, offsets, sums, judged)
         summary["misses"] += misses
         summary["checked"] += checked
         per_kmax = {}
         for kmax in KMAX_CANDIDATES:
-            posted, false, share = judge_windows(running, total, kmax)
+            posted, false, share = judged[kmax]
             levels = []
             for stride in strides(steps):
                 chosen = np.arange(0, steps, stride)

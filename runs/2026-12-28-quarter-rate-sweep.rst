@@ -13,7 +13,7 @@ extremes, as it had for the clean-tone floor (2026-12-27-clean-tone-floor.rst).
 What was run
 ------------
 
-``python3 model/quarter_report.py`` at c421b18, on 15 processes in 120.2
+``python3 model/quarter_report.py`` at 37d8e72, on 15 processes in 137.1
 minutes. It takes the sweep of the ECO's ``eco/quarter_sweep.py`` (the same
 signal, bins, window lengths and KMAX values from 116 to 125) to the head's
 reference model, and leaves out the share rules that the ECO compared, which
@@ -22,8 +22,12 @@ degree, and the report reprints what steps of 15, 1 and 0.1 degree find as
 subsets of that grid. The output is runs/reports/model_quarter.txt.
 
 Before it, a run with ``--phases 3600`` (13.1 minutes) gave the same
-figures at 15, 1 and 0.1 degree. At 15 degrees both runs equal
-runs/reports/eco1_sweep.txt at every KMAX, window length and zone.
+figures at 15, 1 and 0.1 degree, and the same run at c421b18 (120.2
+minutes) wrote the same output. At 15 degrees these runs equal
+runs/reports/eco1_sweep.txt at every KMAX, window length and zone. At
+c421b18 the self-check compared the model's judgement with a copy of the
+quiet test written inside the check, not with the report's own; 37d8e72
+compares the report's own posted flags and false skew.
 
 Frame f of a window that starts at phase p is the first frame of the same
 tone at phase p + 2 pi f times the bin. With 36,000 phases a turn and bins
@@ -31,14 +35,16 @@ in steps of 0.05 that phase is on the grid, so the report runs the frame
 model once per bin and grid phase (17.3 million frames) and forms each
 window's sums from those frames. Its self-check recomputes three windows a
 bin and window length (2,166 windows) from the frames of ``signals.frames``
-through the model's ``accumulate``, ``moments`` and ``solve`` at every KMAX,
-and fails the run on a difference; it found none. No window's 27-bit sums
-could clamp, so none needed the frame-by-frame sum that the report keeps
-for that case. The self-check was seen to fail (exit 1, "QUARTER REPORT
-SELF-CHECK FAIL") on one bin at 100 phases with the frame of the next grid
-phase in place of each frame, and with 2^20 added to the J1 running sum
-from pair 120 up. An offset added to the running sum at every pair left the
-moments unchanged, as it should, and the check passed.
+through the model's ``process_frame``, ``accumulate``, ``moments`` and
+``solve``, compares the sums and, at every KMAX, the posted flag and false
+skew with the report's own, and fails the run on a difference; it found
+none. No window's 27-bit sums could clamp, so none needed the
+frame-by-frame sum that the report keeps for that case. At 37d8e72 the
+self-check was seen to fail (exit 1, "QUARTER REPORT SELF-CHECK FAIL") on
+bin 118.0 at 100 phases with a one-in-four share rule put into the report's
+judgement, with the frame of the next grid phase in place of each frame,
+and with 2^20 added to the J1 running sum from pair 120 up; unchanged, it
+passed there.
 
 Cause
 -----

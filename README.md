@@ -91,7 +91,7 @@ from run `rel11b`.
 Closed: the specification with its bank mapping (with a worked frame),
 pipeline ranks, reset lengths, post time, clock-tree plan, frozen outline,
 clean-tone skew floor (from the model's floor report at 82950d9) and
-quarter-rate false skew (from the model's quarter-rate report at c421b18);
+quarter-rate false skew (from the model's quarter-rate report at 37d8e72);
 the interface specification and the integration notes; the design review
 table, including the reviews of the pipeline change, the ECO and release
 1.2; the bit-exact model and its cases; the RTL of every unit at full size;
@@ -219,7 +219,7 @@ of SIGNOFF PASS counts as signed off.
 | `make power-units-selftest` | the power split must fail on rules and on a power table that leave the regression out |
 | `make xcheck scan-sim bank-order fanout slvt stage-report clock-report scan-enable` | the own checks (four-state reset run on RTL and netlist, scan shift, spectrum bank order over every bench run, control fanout with scan inputs, SLVT share, stage budget, clock tree, shift timing of `scan_en`) |
 | `make xcheck-selftest bank-order-selftest scan-sim-selftest fanout-selftest scan-enable-selftest` | the own checks' self-tests on bad copies |
-| `python3 model/quarter_report.py` | the quarter-rate sweep of the specification (Regression) on the reference model, to standard output; 120 minutes on 15 processes at its 36,000 phases a bin (`--phases 3600` sweeps 3,600); it exits 1 if its self-check finds a window that the model's own path computes otherwise. CI does not run it |
+| `python3 model/quarter_report.py` | the quarter-rate sweep of the specification (Regression) on the reference model, to standard output; 137 minutes on 15 processes at its 36,000 phases a bin (`--phases 3600` sweeps 3,600); it exits 1 if its self-check finds a window that the model's own path computes otherwise. CI does not run it |
 | `bash .ci/run` | what CI runs |
 
 In run `r12` the stages took, at 8 threads: synthesis to global route

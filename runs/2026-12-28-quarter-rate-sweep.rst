@@ -22,8 +22,8 @@ degree, and the report reprints what steps of 15, 1 and 0.1 degree find as
 subsets of that grid. The output is runs/reports/model_quarter.txt.
 
 Before it, a run with ``--phases 3600`` (13.1 minutes) gave the same
-figures at 15, 1 and 0.1 degree, and the same run at c421b18 (120.2
-minutes) wrote the same output. At 15 degrees these runs equal
+figures at 15, 1 and 0.1 degree, and the full run at c421b18 (120.2
+minutes) wrote the same output below its header line. At 15 degrees these runs equal
 runs/reports/eco1_sweep.txt at every KMAX, window length and zone. At
 c421b18 the self-check compared the model's judgement with a copy of the
 quiet test written inside the check, not with the report's own; 37d8e72

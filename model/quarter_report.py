@@ -34,6 +34,7 @@ import numpy as np
 
 import signals
 import tical_model as model
+from gen_cases import skew_femtoseconds
 
 AMPLITUDE = 0.7
 SKEW = 100e-15
@@ -51,14 +52,12 @@ ZONES = [("within 8", 0, 800), ("8 to 10", 800, 1000), ("10 to 12", 1000, 1200)]
 SUM_HIGH = (1 << 26) - 1      # the 27-bit sums of accumulate
 SELF_CHECK_PHASES = 3         # windows a bin and window length recomputed by the model's own path
 
-INJECTED = (math.pi / 2) * SKEW * signals.SAMPLE_RATE * 2 ** model.RESULT_FRACTION
+INJECTED_FS = skew_femtoseconds((math.pi / 2) * SKEW * signals.SAMPLE_RATE)
 
 
-def skew_fs(b1):
-    return b1 / 2 ** model.RESULT_FRACTION * 2 / math.pi * signals.SAMPLE_PERIOD * 1e15
-
-
-INJECTED_FS = skew_fs(INJECTED)
+def false_skew(b1):
+    """Posted reading less the injected skew, in fs."""
+    return skew_femtoseconds(b1 / 2 ** model.RESULT_FRACTION) - INJECTED_FS
 
 
 def zones(hundredths):
@@ -165,7 +164,7 @@ def judge_windows(running, total, kmax):
     for index in np.nonzero(~quiet)[0]:
         solution = model.solve(moments_of(running, total, kmax, index), model.Results())
         assert solution.posted
-        false[index] = skew_fs(solution.b1) - INJECTED_FS
+        false[index] = false_skew(solution.b1)
     share = np.where(total > 0, s0 / np.maximum(total, 1), 0.0)
     return ~quiet, false, share
 
@@ -196,7 +195,7 @@ def self_check(hundredths, window, steps, table, offsets, sums, judged):
             misses.append(f"{where}: the record of signals.frames gives other sums")
         for kmax in KMAX_CANDIDATES:
             posted, b1 = model_judgement(recorded, kmax)
-            false = skew_fs(b1) - INJECTED_FS if posted else 0.0
+            false = false_skew(b1) if posted else 0.0
             report_posted, report_false, _ = (array[start] for array in judged[kmax])
             if posted != report_posted or false != report_false:
                 misses.append(f"{where} KMAX {kmax}: model posted {posted} false skew {false}, "

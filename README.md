@@ -232,9 +232,9 @@ release 1.0 took 2 hours 37 minutes with its sign-off and own checks
 
 CI (`.ci/run`) was rehearsed on a clean clone with an empty HOME and a
 plain system PATH at 0fad134, f1f643c, ff0c7fa, a7e1d90 (a clone whose
-tree equals a7e1d90), 91dfbf3 and b8a1cf6: it passed each time, in 18.8,
-19.7, 19.5, 21.9, 26.1 and 22.6 minutes. The commits after b8a1cf6 change
-this README and one run record, which CI does not read.
+tree equals a7e1d90), 91dfbf3, b8a1cf6 and b0954dc: it passed each time,
+in 18.8, 19.7, 19.5, 21.9, 26.1, 22.6 and 23.0 minutes. The commits after
+b0954dc change this README only.
 
 `build/` should be a link to a cache folder (for example
 `ln -s /var/cache/tical/build build`); it is never committed.
